@@ -1,0 +1,568 @@
+Hjorring-VOX interface
+======================
+
+The block has four interfaces: the point input on the west edge, the scatter
+output on the east edge, the AXI4-Lite register port on the north edge, and
+clocks, resets, scan and BIST on the south edge. Every port is registered at
+the edge. Bit fields are little-endian: bit 0 is the least significant.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 12 54
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock, 1.0 GHz.
+   * - ``axi_clk``
+     - in
+     - 1
+     -
+     - AXI4-Lite clock, 500 MHz, rising edge on every second rising edge of ``clk``.
+   * - ``rst_n``
+     - in
+     - 1
+     - ``clk``
+     - Synchronous active-low reset of the ``clk`` domain.
+   * - ``axi_rst_n``
+     - in
+     - 1
+     - ``axi_clk``
+     - Synchronous active-low reset of the ``axi_clk`` domain.
+   * - ``pt_valid``
+     - in
+     - 1
+     - ``clk``
+     - A point is offered on ``pt_data``.
+   * - ``pt_ready``
+     - out
+     - 1
+     - ``clk``
+     - The block takes the point in this cycle. Driven by a flip-flop.
+   * - ``pt_data``
+     - in
+     - 48
+     - ``clk``
+     - Point, see `Point format`_.
+   * - ``bev_valid``
+     - out
+     - 1
+     - ``clk``
+     - A beat is offered. Driven by a flip-flop.
+   * - ``bev_ready``
+     - in
+     - 1
+     - ``clk``
+     - The NPU takes the beat in this cycle.
+   * - ``bev_data``
+     - out
+     - 128
+     - ``clk``
+     - Eight INT16 feature values, see `Scatter beat`_.
+   * - ``bev_tag``
+     - out
+     - 24
+     - ``clk``
+     - Cell and first channel of the beat.
+   * - ``bev_last``
+     - out
+     - 1
+     - ``clk``
+     - Last beat of the last sector of a revolution.
+   * - ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_awaddr[15:0]``
+     - in/out
+     -
+     - ``axi_clk``
+     - Write address channel.
+   * - ``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_wdata[31:0]``
+     - in/out
+     -
+     - ``axi_clk``
+     - Write data channel. There is no byte strobe: every write writes all 32 bits.
+   * - ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_bresp[1:0]``
+     - out/in
+     -
+     - ``axi_clk``
+     - Write response channel.
+   * - ``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_araddr[15:0]``
+     - in/out
+     -
+     - ``axi_clk``
+     - Read address channel.
+   * - ``s_axi_rvalid``, ``s_axi_rready``, ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``
+     - out/in
+     -
+     - ``axi_clk``
+     - Read data channel.
+   * - ``bist_start``
+     - in
+     - 1
+     - ``clk``
+     - A rising edge starts memory BIST.
+   * - ``bist_done``
+     - out
+     - 1
+     - ``clk``
+     - High from the end of a BIST run until the next start or ``rst_n``.
+   * - ``bist_fail``
+     - out
+     - 1
+     - ``clk``
+     - High with ``bist_done`` when any macro failed.
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable, also the test enable of every clock gate.
+   * - ``scan_in[15:0]``
+     - in
+     - 16
+     -
+     - Scan chain inputs.
+   * - ``scan_out[15:0]``
+     - out
+     - 16
+     -
+     - Scan chain outputs, tied low in the RTL and connected when the chains are stitched.
+
+Both clocks come from one root, so every signal between the domains is timed
+as a synchronous path and needs no synchronizer.
+
+Point format
+------------
+
+A point is taken when ``pt_valid`` and ``pt_ready`` are both high at a rising
+edge of ``clk``. ``pt_ready`` is low while ``rst_n`` is asserted, while the
+datapath enable (``CTRL.ENABLE``) is clear, while BIST drains or runs, and in
+the two cycles after each accepted point, so at most one point is taken every
+three cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 15:0
+     - range
+     - Unsigned range, 1 LSB = 1 cm. Zero means no return.
+   * - 23:16
+     - intensity
+     - Unsigned intensity.
+   * - 30:24
+     - beam
+     - Beam number, 0 to 127.
+   * - 42:31
+     - column
+     - Azimuth column, 0 to 4,095, in scan order.
+   * - 43
+     - return
+     - 0 for the first return, 1 for the second. Not used by the datapath.
+   * - 47:44
+     - reserved
+     - Ignored.
+
+Points must arrive in scan order: the column never decreases except where it
+wraps from 4,095 to 0.
+
+Scatter beat
+------------
+
+A beat is transferred when ``bev_valid`` and ``bev_ready`` are both high at a
+rising edge of ``clk``. While ``bev_valid`` is high, ``bev_data``,
+``bev_tag`` and ``bev_last`` hold until the beat is taken. ``bev_valid`` rises
+without waiting for ``bev_ready``, so the NPU may wait for ``bev_valid`` before
+it raises ``bev_ready``. One beat can be taken in every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Bits
+     - Meaning
+   * - ``bev_data``
+     - 16j+15:16j
+     - Channel (first channel + j), j = 0 to 7, as an unsigned INT16: the
+       bilinear weight times the pooled INT8 feature (see the specification,
+       section Scatter).
+   * - ``bev_tag``
+     - 23:15
+     - Cell row, 0 to 511.
+   * - ``bev_tag``
+     - 14:6
+     - Cell column, 0 to 511.
+   * - ``bev_tag``
+     - 5:0
+     - First channel of the beat: 0, 8, 16, ..., 56.
+   * - ``bev_last``
+     -
+     - High on the last beat of sector 1,023. When sector 1,023 sends no
+       beat, one beat with ``bev_data`` = 0 and ``bev_tag`` = 0 is sent with
+       ``bev_last`` high. It adds nothing to the grid.
+
+Beats come in this order: sectors in the order in which they close; in a
+sector, occupied bins in ascending bin index; for each bin, its four cells in
+the order (row0, col0), (row0, col0 + 1), (row0 + 1, col0),
+(row0 + 1, col0 + 1), skipping cells outside the grid; for each cell, its
+eight beats with first channel 0, 8, ..., 56.
+
+AXI4-Lite behaviour
+-------------------
+
+The slave handles one access at a time. A write is accepted when both
+``s_axi_awvalid`` and ``s_axi_wvalid`` are high: ``s_axi_awready`` and
+``s_axi_wready`` are then raised together for one cycle. A read is accepted
+by raising ``s_axi_arready`` for one cycle. When a write and a read are both
+waiting in the same cycle, the write is taken first. Every ready signal is low
+while ``axi_rst_n`` is asserted. Addresses are byte addresses, and bits 1:0
+are ignored.
+
+Responses are OKAY (0) or SLVERR (2). SLVERR is returned, and nothing is
+changed, for:
+
+- any address not listed below;
+- a write to a read-only register, or a read of a write-only register (which
+  returns 0);
+- any access to a ``clk``-side target while ``rst_n`` is asserted, as seen by
+  the ``axi_clk`` domain, including an access in flight when ``rst_n`` is
+  asserted;
+- any access to a ``clk``-side target while BIST drains or runs, except the
+  BIST status registers (``BIST_STATUS``, ``BIST_FAIL``, ``BIST_CYCLES``);
+- a write to a settings bank that is busy (see ``BANK_STATUS``), or to a
+  weight set that is busy;
+- a ``COMMIT`` while a commit is pending;
+- a ``DBG_CMD`` while the datapath is enabled or not idle.
+
+Only ``ID`` and ``AXI_STATUS`` live in the ``axi_clk`` domain. Every other
+access is carried to the ``clk`` domain by a toggle handshake and is answered
+when the ``clk`` side has carried it out.
+
+Register map
+------------
+
+Control and status
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 8 64
+
+   * - Offset
+     - Name
+     - Access
+     - Fields
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x564F5801. ``axi_clk`` side.
+   * - 0x0004
+     - ``AXI_STATUS``
+     - RO
+     - [0] ``CLK_RESET``: the ``clk`` domain is in reset, as seen by the
+       ``axi_clk`` domain. ``axi_clk`` side.
+   * - 0x0010
+     - ``CTRL``
+     - RW
+     - [0] ``ENABLE``: datapath enable. Cleared by ``rst_n`` and at the start
+       of BIST. While it is clear, ``pt_ready`` is low.
+   * - 0x0014
+     - ``COMMIT``
+     - WO
+     - Any write requests that the inactive settings bank becomes active (see
+       `Settings banks`_).
+   * - 0x0018
+     - ``FLUSH``
+     - WO
+     - Any write closes every filling sector (see the specification, section
+       Sector window).
+   * - 0x001C
+     - ``BIST_CTRL``
+     - WO
+     - [0] ``START``: writing 1 starts BIST, as a rising edge of
+       ``bist_start`` does.
+   * - 0x0020
+     - ``BANK_STATUS``
+     - RO
+     - [0] active bank; [1] commit pending; [2] bank 0 busy; [3] bank 1 busy;
+       [11:8] weight set 3 to 0 busy; [16] datapath idle.
+   * - 0x0024
+     - ``BIST_STATUS``
+     - RO
+     - [0] running (draining or testing); [1] done; [2] fail.
+   * - 0x0028
+     - ``BIST_FAIL``
+     - RO
+     - [19:0] one fail bit per macro, by macro number (see `Macro numbering`_).
+       Cleared at the start of BIST and by ``rst_n``.
+   * - 0x002C
+     - ``BIST_CYCLES``
+     - RO
+     - ``clk`` cycles of the last BIST run, from the start request to done,
+       drain included.
+   * - 0x0030
+     - ``DROP_RANGE``
+     - RO
+     - Points dropped for zero range or a range beyond the last ring.
+   * - 0x0034
+     - ``DROP_LATE``
+     - RO
+     - Points dropped because their sector had already closed.
+   * - 0x0038
+     - ``DROP_FULL``
+     - RO
+     - Points dropped because their sector already held 1,024 points.
+   * - 0x003C
+     - ``POINTS``
+     - RO
+     - Points taken at the input.
+   * - 0x0040
+     - ``DBG_ADDR``
+     - RW
+     - [7:0] word address; [12:8] macro number.
+   * - 0x0044 to 0x0050
+     - ``DBG_DATA0`` to ``DBG_DATA3``
+     - RW
+     - The 128-bit debug word, bits 31:0 in ``DBG_DATA0``.
+   * - 0x0054
+     - ``DBG_CMD``
+     - WO
+     - 1: read the addressed word into ``DBG_DATA``; 2: write ``DBG_DATA`` to
+       the addressed word. Other values do nothing and answer OKAY.
+
+The four counters are 32 bits, wrap at 2^32, and are cleared by ``rst_n`` and
+at the start of BIST.
+
+Settings banks
+~~~~~~~~~~~~~~
+
+Bank 0 starts at 0x0200 and bank 1 at 0x0400. Every register is RW and holds
+zero after ``rst_n``. ``axi_rst_n`` does not touch them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Offset in bank
+     - Name
+     - Fields
+   * - 0x000 + 4k
+     - ``RING_EDGE[k]``, k = 0 to 63
+     - [15:0] outer edge of ring k, unsigned, in cm.
+   * - 0x100 + 4j
+     - ``SLICE_THR[j]``, j = 0 to 2
+     - [15:0] signed height threshold in units of 4 cm.
+   * - 0x10C
+     - ``MAX_LAG``
+     - [2:0] largest beam lag in columns, 0 to 4. Values above 4 act as 4.
+   * - 0x110
+     - ``GRID_X0``
+     - [15:0] signed x of the grid's corner, in cm.
+   * - 0x114
+     - ``GRID_Y0``
+     - [15:0] signed y of the grid's corner, in cm.
+   * - 0x118
+     - ``CELL_SCALE``
+     - [15:0] unsigned, 65,536 / (cell size in cm).
+   * - 0x120 + 4k
+     - ``FEAT[k]``, k = 0 to 7
+     - [7:0] unsigned multiplier; [11:8] right shift.
+   * - 0x140
+     - ``WSET``
+     - [1:0] weight set used by sectors that open with this bank.
+
+One bank is active: sectors that open take it, and keep it through binning,
+encoding and scatter. A write to ``COMMIT`` marks the inactive bank pending.
+The pending bank becomes active at the next opening of sector 0, or at the
+first sector opening after ``CTRL.ENABLE`` rises, after ``rst_n`` or after
+BIST, whichever comes first. So one revolution, and therefore one NPU frame,
+always uses one bank and one weight set.
+
+A bank is busy while it is active, while it is pending, or while any sector
+that opened with it is still filling, waiting, encoding or scattering. A weight
+set is busy while a busy bank names it in ``WSET``. Writes to a busy bank, or
+to a busy weight set through its window, answer SLVERR and change nothing.
+Reads are always allowed. After ``rst_n`` bank 0 is active and nothing is
+pending, so bank 0 and weight set 0 are busy.
+
+Memory windows
+~~~~~~~~~~~~~~
+
+The beam table, the two azimuth tables and the weight memory are mapped
+directly. Each macro word is assembled from 32-bit lanes in a 128-bit staging
+register: a write to any lane but the top one stores the lane in the staging
+register only; a write to the top lane writes the macro word {top lane,
+staging bits below it} to the addressed word. The lanes below the top one may
+be written in any order and reach the macro only with the next top-lane write.
+There is one staging register for all windows, and its lane index comes from
+the address alone. A read returns the lane of the macro word at once, and does
+not touch the staging register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 12 54
+
+   * - Range
+     - Memory
+     - Top lane
+     - Address of lane l of word w
+   * - 0x1000 to 0x13FF
+     - beam table, 128 x 64
+     - 1
+     - 0x1000 + 8w + 4l
+   * - 0x2000 to 0x2FFF
+     - point azimuth table, 256 x 128
+     - 3
+     - 0x2000 + 16w + 4l
+   * - 0x3000 to 0x3FFF
+     - centre azimuth table, 256 x 128
+     - 3
+     - 0x3000 + 16w + 4l
+   * - 0x4000 to 0x4FFF
+     - weights, 256 x 128
+     - 3
+     - 0x4000 + 16w + 4l
+
+Window accesses are served in cycles that the datapath leaves free, and
+complete within 16 ``clk`` cycles. A weight write takes effect for channel
+words that the encoder reads after it. Writes to the tables while points flow
+take effect for the points that read them afterwards; software loads the
+tables with ``CTRL.ENABLE`` clear.
+
+Word formats:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Bits
+     - Field
+   * - beam table, word = beam
+     - 15:0
+     - sine of the elevation, signed Q1.15
+   * -
+     - 31:16
+     - cosine of the elevation, signed Q1.15
+   * -
+     - 34:32
+     - beam lag in columns, 0 to 4
+   * - azimuth tables, entry e in word e / 4
+     - 32(e mod 4) + 15 : 32(e mod 4)
+     - sine, signed Q1.15
+   * -
+     - 32(e mod 4) + 31 : 32(e mod 4) + 16
+     - cosine, signed Q1.15
+   * - weights, word = 64 s + c (set s, channel c)
+     - 8k+7:8k, k = 0 to 7
+     - weight of feature k, INT8
+   * -
+     - 95:64
+     - bias, INT32
+   * -
+     - 111:96
+     - requantization multiplier, unsigned 16 bits
+   * -
+     - 117:112
+     - requantization shift, 0 to 63
+
+Indirect debug access
+~~~~~~~~~~~~~~~~~~~~~
+
+``DBG_ADDR`` selects a macro by number and a word. ``DBG_CMD`` = 1 reads the
+word into ``DBG_DATA0`` to ``DBG_DATA3``, and ``DBG_CMD`` = 2 writes those four
+registers to the word; the response comes when the access is done. A 64-bit
+macro takes bits 63:0 and returns zero above them. Words beyond the depth of
+the 128 x 64 macro read as zero and are not written. ``DBG_CMD`` answers SLVERR
+unless ``CTRL.ENABLE`` is clear and ``BANK_STATUS`` shows the datapath idle.
+
+Macro numbering
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Number
+     - Instance
+     - Contents
+   * - 0
+     - ``u_bin/u_beam_mem``
+     - beam table
+   * - 1
+     - ``u_bin/u_az_mem``
+     - point azimuth table
+   * - 2 to 9
+     - ``u_win/u_ring_mem0`` to ``7``
+     - point ring, two macros a slot
+   * - 10 to 13
+     - ``u_win/u_sum_mem0`` to ``3``
+     - bin sums, one a slot
+   * - 14
+     - ``u_enc/u_wgt_mem``
+     - weights
+   * - 15 to 18
+     - ``u_enc/u_pool_mem0`` to ``3``
+     - max-pool, channels 16m to 16m + 15 in macro 15 + m
+   * - 19
+     - ``u_scat/u_ctr_mem``
+     - centre azimuth table
+
+Memory BIST
+-----------
+
+A rising edge of ``bist_start``, or a write of 1 to ``BIST_CTRL.START``, starts
+BIST unless it is already running. BIST first drains the datapath:
+``pt_ready`` falls, a beat already offered on the east port is held until it
+is taken, no new beat is offered, and an AXI access that the ``clk`` side
+already carries out completes. Then the sector window, the encoder and the
+scatter are cleared, ``CTRL.ENABLE`` is cleared, and March C- runs on all 20
+macros at once:
+
+    up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0)
+
+over addresses 0 to 255 (0 to 127 for the beam table) with all-zero and
+all-one words. A read whose word differs from the expected one in any bit sets
+that macro's fail bit. At the end ``bist_done`` rises, ``bist_fail`` shows
+whether any fail bit is set, and ``BIST_CYCLES`` holds the run's length. The
+macros' contents are then undefined: software reloads the tables and weights
+and sets ``CTRL.ENABLE``.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - Clears the whole ``clk`` domain: datapath, settings banks (to zero,
+       bank 0 active), ``CTRL``, counters, BIST state. ``pt_ready`` and
+       ``bev_valid`` are low from the first edge that samples it. An AXI
+       access to a ``clk``-side target in flight or arriving during the reset
+       answers SLVERR and may or may not have taken effect.
+   * - ``axi_rst_n``
+     - 4 ``axi_clk`` cycles
+     - Clears the AXI slave. Every AXI ready and valid output is low from the
+       first edge that samples it. An access whose request has already reached
+       the ``clk`` domain is carried out there; its response is lost. The
+       datapath keeps running on its committed settings.
+
+Each reset is registered into the other domain, and both ends of the toggle
+handshake are cleared by either reset. The ``clk`` side stops serving requests
+at the first edge of ``rst_n``, but clears its acknowledge toggle only after
+``rst_n`` has been low for four ``clk`` cycles, by which time the ``axi_clk``
+side has seen the reset and cleared its request toggle. So no completed
+request is answered OKAY unless it took effect, and no request is run twice.
+An access may start in the first cycle after either reset ends.
+
+SRAM contents survive both resets.

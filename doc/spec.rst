@@ -1,0 +1,265 @@
+Hjorring-VOX specification
+==========================
+
+Hjorring-VOX turns the lidar point stream into pillar features for the NPU.
+Points arrive on the west edge in scan order, are converted to x, y and z and
+binned into cylindrical sectors, wait in a four-sector ring until their sector
+closes, are encoded by an 8-to-64 linear layer with max-pooling per bin, and
+leave on the east edge as bilinearly weighted beats addressed to cells of a
+512 x 512 bird's-eye-view grid. The block is one flat level, ``vox``, in ASAP7
+at 1.0 GHz, with 20 single-port SRAM macros, full scan and memory BIST.
+
+Ports, registers and formats are in the interface document. This document
+gives the arithmetic, the pipeline and the budgets. Every formula here is
+bit-exact: the reference model in ``model/`` computes the same values, and the
+testbench compares every beat and status register against it.
+
+Notation: ``>>>`` is an arithmetic (floor) shift of a signed value, ``>>`` a
+logical shift of an unsigned one. ``sat_n(v)`` clamps v to the signed n-bit
+range, ``usat_n(v)`` to the unsigned one. Products are exact before shifting.
+
+Rates
+-----
+
+The sensor gives 128 beams x 4,096 columns x 2 returns x 20 Hz = 20,971,520
+points per second, which is 47.68 cycles per point at 1.0 GHz. A sector is
+four columns and holds at most 128 x 4 x 2 = 1,024 points; at the full rate it
+lasts 4 x 12,207 = 48,828 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work per full-density sector
+     - Cycles
+   * - binning
+     - 1,024 points, at most one every 3 cycles
+     - 3,072
+   * - encoder, ``ENC_LANES`` = 16
+     - 1,024 x 512 MACs
+     - 32,768
+   * - scatter, one beat a cycle
+     - at most 256 bins x 4 cells x 8 beats
+     - 8,192
+   * - encoder and scatter in series
+     -
+     - 40,960 (84% of 48,828)
+
+The encoder runs ``ENC_LANES / 4`` points at a time and spends 128 cycles on a
+batch, so a sector of n points takes 128 x ceil(n / (``ENC_LANES`` / 4))
+cycles. At 12 lanes a full sector takes 43,691 cycles and, with scatter,
+51,883, which misses the budget. 16 lanes is therefore the smallest count that
+sustains full density. The testbench measures the sustained rate as
+``FIGURE cycles_per_point``; the specification's limit is 47.6.
+
+Binning
+-------
+
+A point taken at the input carries range r, intensity i, beam b and column c.
+The beam table word gives sin_el, cos_el and lag (see the interface document).
+
+1. Azimuth column a = (c - lag) mod 4096, sector s = a >> 2, quadrant
+   q = a >> 10, table index e = a mod 1024. The point azimuth table entry e
+   gives (sin_az, cos_az).
+2. rho = usat_16((r * cos_el) >>> 15) and zc = sat_16((r * sin_el) >>> 15),
+   with r unsigned and the table values signed.
+3. With P = (rho * cos_az) >>> 15 and Q = (rho * sin_az) >>> 15, rho taken
+   as unsigned:
+
+   ========  ===========  ===========
+   q         x            y
+   ========  ===========  ===========
+   0         P            Q
+   1         -Q           P
+   2         -P           -Q
+   3         Q            -P
+   ========  ===========  ===========
+
+   and then x = sat_16(x), y = sat_16(y). The negation follows the shift.
+4. Ring: ring = the number of k in 0 to 63 with rho >= ``RING_EDGE[k]``
+   (unsigned compare). Slice: slice = the number of j in 0 to 2 with
+   (zc >>> 2) >= ``SLICE_THR[j]`` (signed compare). Bin = 4 ring + slice.
+5. The point is dropped and counted:
+
+   - in ``DROP_LATE`` if the sector window reports its sector as closed;
+   - otherwise in ``DROP_RANGE`` if r = 0 or ring = 64;
+   - otherwise in ``DROP_FULL`` if its sector already holds 1,024 points.
+
+   A dropped point still advances the sector window (see below).
+6. The point record, 64 bits:
+
+   =======  ===========  ====================================
+   Bits     Field        Value
+   =======  ===========  ====================================
+   13:0     x            x >>> 2, signed, 1 LSB = 4 cm
+   27:14    y            y >>> 2, signed
+   39:28    z            sat_12(zc >>> 2), signed
+   47:40    range        rho >> 8, unsigned, 1 LSB = 2.56 m
+   55:48    intensity    i
+   63:56    bin          4 ring + slice
+   =======  ===========  ====================================
+
+Ring and slice use the settings bank of the point's sector (see Sector
+window); binning asks the window for it before it compares.
+
+Sector window
+-------------
+
+The window has four slots, used in turn. A slot is EMPTY, FILLING, CLOSED
+(waiting for the encoder) or ENCODING. Slot k owns point-ring macros 2k and
+2k + 1 and bin-sum macro k. At most two slots fill at once: the oldest open
+sector lo and lo + 1.
+
+Every point, dropped or not, makes a sector request with its sector s and its
+raw column c. The window then acts in this order:
+
+1. Close: while a sector f is filling and c has passed its end by the largest
+   lag, that is ((c - (4f + 4 + L)) mod 4096) < 2048 with L the ``MAX_LAG`` of
+   f's bank (at most 4), f is closed.
+2. If s is filling, the point goes to its slot.
+3. If s lies up to 511 sectors behind the newest sector opened ((newest - s)
+   mod 1024 < 512), the point is late.
+4. Otherwise sectors open in sequence, newest + 1, newest + 2, ..., up to s.
+   Every sector in between opens and closes empty, so each revolution passes
+   every sector, sector 0 and sector 1,023 included. A third filling sector
+   forces the oldest to close first. An opening waits for an EMPTY slot, with
+   ``pt_ready`` low meanwhile.
+
+After ``rst_n``, after BIST and after ``CTRL.ENABLE`` rises, no sector has
+opened yet, and the first request opens s at once. A write to ``FLUSH`` closes
+every filling sector; the history is kept, so later points for those sectors
+are late.
+
+A sector takes the active bank when it opens. If a commit is pending and the
+sector is 0, or it is the first opening after ``rst_n``, BIST or a rise of
+``CTRL.ENABLE``, the pending bank becomes active first and the sector takes it.
+
+Points are written in arrival order, as records 0 to n - 1 of the slot. Record
+p lies in ring macro 2k + p[9], word p[8:1], bits 63:0 for even p and 127:64
+for odd p. A pair register holds an even record until its odd partner comes;
+an odd last record is written at close with zeros in bits 127:64.
+
+Each bin-sum word holds, for one bin, the signed 32-bit sums of x, y and z (the
+record fields, sign-extended) in bits 31:0, 63:32 and 95:64, and the count in
+bits 127:96. A 256-bit occupancy bitmap per slot marks bins already written,
+so the first point of a bin writes its own values with count 1 and later ones
+read, add and write back. Points enter the bin-sum pipeline in a fixed
+three-cycle slot: the read is issued in phase 0, the read data is registered,
+the add and its bypass sit in one cycle, and the sum goes through a write
+register to the macro at read + 4, which is phase 1 of the next slot. A
+one-deep bypass from the write register covers back-to-back points in one bin.
+
+A slot closes only after its pair register and its bin-sum pipeline are empty.
+Closed slots go to the encoder in the order in which they closed.
+
+Encoder
+-------
+
+The encoder takes one closed slot at a time, in order, and only after scatter
+has finished the previous sector. It reads records 0 to n - 1 and groups them
+into batches of B = ``ENC_LANES`` / 4 points (the last batch may be short).
+
+Features. For a record with bin sums (Sx, Sy, Sz) and count N:
+
+- recip = floor(65536 / N), mean_x = (Sx * recip) >>> 16, and likewise y, z;
+- v = (x, y, z, intensity, range, x - mean_x, y - mean_y, z - mean_z), the
+  first five from the record (x, y, z signed, the others unsigned);
+- f_k = sat_8((v_k * ``FEAT[k].MUL``) >>> ``FEAT[k].SHIFT``), k = 0 to 7.
+
+Linear layer. Channel word ch of weight set s holds w_0..w_7, bias, mult and
+shift. For every point and channel:
+
+- acc = bias + sum over k of w_k * f_k, in 32-bit two's complement;
+- t = (acc * mult) >>> shift, with acc signed and mult unsigned;
+- y = 0 if t < 0, 127 if t > 127, else t.
+
+Each point slot has four 8 x 8 multipliers, so a channel takes two cycles, and
+the 64 channels of a batch take 128 cycles. The weight memory is read every
+second cycle, and window accesses use the other cycles. A feature stage
+prepares the next batch while the lanes run the current one.
+
+Max-pool. pool[bin][ch] = the largest y over the sector's points in that bin.
+Channels 16m to 16m + 15 of a bin form word bin of pool macro m, channel
+16m + j in bits 8j+7:8j. A 256-bit pooled bitmap, cleared at each sector start,
+by ``rst_n`` and by BIST, marks bins already written in this sector: the first
+point of a bin writes its word, later ones read, take the maximum and write
+back, one after another in record order. Pool contents are never assumed to be
+zero.
+
+At the end of a sector the encoder frees the slot, and hands scatter the
+sector number, its bank and the pooled bitmap.
+
+Scatter
+-------
+
+Scatter walks the set bits of the pooled bitmap in ascending bin order. The
+centre azimuth table entry s (word s >> 2, lane s mod 4) gives (sin_s, cos_s)
+for sector s, over the full circle.
+
+For bin = 4 ring + slice:
+
+1. rc = (E_in + E_out) >> 1, with E_out = ``RING_EDGE[ring]`` and
+   E_in = ``RING_EDGE[ring - 1]``, or 0 for ring 0.
+2. cx = (rc * cos_s) >>> 15 and cy = (rc * sin_s) >>> 15.
+3. gx = ((cx - ``GRID_X0``) * ``CELL_SCALE``) >>> 8 and
+   gy = ((cy - ``GRID_Y0``) * ``CELL_SCALE``) >>> 8, signed with 8
+   fraction bits.
+4. col0 = gx >>> 8, ax = gx mod 256; row0 = gy >>> 8, ay = gy mod 256.
+5. wx0 = 256 - ax, wx1 = ax, wy0 = 256 - ay, wy1 = ay, and the weight of cell
+   (row0 + i, col0 + j) is w_ij = (wy_i * wx_j) >> 8, 0 to 256.
+6. For each of the four cells that lies in the grid (row and column 0 to 511),
+   in the order 00, 01, 10, 11, eight beats go out: beat g carries channels 8g
+   to 8g + 7, each as the 16-bit value w_ij * pool[bin][ch].
+
+When the sector is 1,023, the last beat carries ``bev_last``. If it has no
+beat, one zero beat with tag 0 and ``bev_last`` goes out.
+
+The output register holds ``bev_valid``, ``bev_data``, ``bev_tag`` and
+``bev_last``. It loads when ``bev_ready`` is high or ``bev_valid`` is low, so an
+empty register fills without waiting for ``bev_ready``. A two-entry skid
+buffer behind it lets the rest of scatter run from registered state.
+
+Unit interfaces
+---------------
+
+All inside the ``clk`` domain unless named. Every macro sits in its wrapper,
+which registers the read data: a request registered in cycle t reaches the
+macro at the end of t, and the data leaves the wrapper's register in t + 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Between
+     - Signals
+   * - regs to all
+     - ``bank_settings[2]`` (``vox_pkg::settings_t``), ``active_bank``,
+       ``commit_pending``, ``dp_enable``; the unit reads the bank of the
+       sector that it works on.
+   * - regs to units
+     - One memory access port a unit, for windows and debug: ``mem_req``
+       (held until ack), ``mem_we``, ``mem_sel[4:0]`` (macro number),
+       ``mem_addr[7:0]``, ``mem_wdata[127:0]``; back ``mem_ack`` (one cycle)
+       and ``mem_rdata[127:0]`` with it.
+   * - bin to win
+     - Sector request ``sreq_valid``, ``sreq_sector[9:0]``,
+       ``sreq_column[11:0]``; back ``sreq_ready``, ``sreq_late``,
+       ``sreq_slot[1:0]``, ``sreq_bank`` in the cycle of ready.
+       Point write ``pw_valid``, ``pw_slot[1:0]``, ``pw_record[63:0]``; back
+       ``pw_full`` (the slot held 1,024 points, the point is dropped) in the
+       same cycle. At most one ``pw_valid`` every three cycles.
+   * - win to enc
+     - ``sec_valid``, ``sec_slot[1:0]``, ``sec_sector[9:0]``, ``sec_bank``,
+       ``sec_count[10:0]``; back ``sec_done`` (slot freed). Reads:
+       ``rec_rd``, ``rec_index[9:0]`` give ``rec_data[63:0]`` three cycles
+       later; ``sum_rd``, ``sum_bin[7:0]`` give ``sum_data[127:0]`` three
+       cycles later.
+   * - enc to scat
+     - ``scat_start``, ``scat_sector[9:0]``, ``scat_bank``,
+       ``scat_bitmap[255:0]`` (held until ``scat_done``); back ``scat_done``.
+       Pool reads: ``pool_rd``, ``pool_bin[7:0]`` give ``pool_data[511:0]``
+       (macro m in bits 128m+127:128m) three cycles later.
+   * - mbist to all
+     - ``bist_drain``, ``dp_clear`` (one cycle, clears win, enc, scat and the
+       bin pipeline), the wrappers' BIST port, ``bist_sel`` from one
+       instantiated buffer cell.

@@ -1,0 +1,69 @@
+// Wrapper of one 256 x 128 macro: BIST input mux, registered read data and
+// the BIST compare. Read data leaves rdata two cycles after the request.
+module vox_sram_256x128
+  import vox_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         bist_sel,
+  input  bist_ctl_t    bist_ctl,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [7:0]   addr,
+  input  logic [127:0] wdata,
+  output logic [127:0] rdata,
+  output logic         bist_fail
+);
+
+  logic         macro_ce;
+  logic         macro_we;
+  logic [7:0]   macro_addr;
+  logic [127:0] macro_wdata;
+  logic [127:0] macro_rdata;
+  logic         read_pending;
+  logic         read_error;
+
+  // BIST input mux
+  assign macro_ce = bist_sel ? bist_ctl.ce : ce;
+  assign macro_we = bist_sel ? bist_ctl.we : we;
+  assign macro_addr = bist_sel ? bist_ctl.addr : addr;
+  assign macro_wdata = bist_sel ? {128{bist_ctl.data}} : wdata;
+
+  fakeram_256x128 u_macro (
+    .clk     (clk),
+    .ce_in   (macro_ce),
+    .we_in   (macro_we),
+    .addr_in (macro_addr),
+    .wd_in   (macro_wdata),
+    .rd_out  (macro_rdata)
+  );
+
+  // read data register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pending <= 1'b0;
+    end else begin
+      read_pending <= macro_ce & ~macro_we;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_pending) begin
+      rdata <= macro_rdata;
+    end
+  end
+
+  // BIST compare
+  assign read_error = rdata != {128{bist_ctl.expect_bit}};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bist_fail <= 1'b0;
+    end else if (bist_ctl.clear) begin
+      bist_fail <= 1'b0;
+    end else if (bist_sel && bist_ctl.cmp && read_error) begin
+      bist_fail <= 1'b1;
+    end
+  end
+
+endmodule
