@@ -293,7 +293,7 @@ Control and status
      - ``BANK_STATUS``
      - RO
      - [0] active bank; [1] commit pending; [2] bank 0 busy; [3] bank 1 busy;
-       [11:8] weight set 3 to 0 busy; [16] datapath idle.
+       [11:8] weight set 3 to 0 busy; [16] datapath idle (no point in binning, every slot empty, encoder and scatter idle); [17] input idle (every point taken has been written to its slot or dropped).
    * - 0x0024
      - ``BIST_STATUS``
      - RO

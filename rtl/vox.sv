@@ -209,6 +209,7 @@ module vox
     .bist_fail_bits (bist_fail_bits),
     .bist_cycles    (bist_cycles),
     .dp_idle        (dp_idle),
+    .bin_idle       (bin_idle),
     .slot_live      (slot_live),
     .slot_bank      (slot_bank),
     .scat_busy      (scat_busy),
