@@ -263,3 +263,151 @@ macro at the end of t, and the data leaves the wrapper's register in t + 2.
      - ``bist_drain``, ``dp_clear`` (one cycle, clears win, enc, scat and the
        bin pipeline), the wrappers' BIST port, ``bist_sel`` from one
        instantiated buffer cell.
+
+Memories
+--------
+
+All 20 macros are single-port: 19 of 256 words x 128 bits (fakeram_256x128,
+16.72 x 84.0 um) and one of 128 words x 64 bits (fakeram7_128x64, 16.72 x
+21.6 um), 27,046 um2 in all. Their access time is 218 ps, and they have a
+typical timing view only, so sign-off derates them by 10%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Contents
+   * - ``u_bin/u_beam_mem``
+     - fakeram7_128x64
+     - beam table, one word a beam
+   * - ``u_bin/u_az_mem``
+     - fakeram_256x128
+     - point azimuth table, 1,024 quarter-wave entries
+   * - ``u_win/u_ring_mem0`` to ``7``
+     - fakeram_256x128
+     - point ring, 4 slots x 1,024 records x 64 bits
+   * - ``u_win/u_sum_mem0`` to ``3``
+     - fakeram_256x128
+     - bin sums and counts, one a slot
+   * - ``u_enc/u_wgt_mem``
+     - fakeram_256x128
+     - weights, biases and scales, four sets of 64 channels
+   * - ``u_enc/u_pool_mem0`` to ``3``
+     - fakeram_256x128
+     - max-pool, 256 bins x 16 channels each
+   * - ``u_scat/u_ctr_mem``
+     - fakeram_256x128
+     - centre azimuth table, one entry a sector
+
+Every macro sits in a wrapper (``vox_sram_256x128``, ``vox_sram_128x64``).
+The wrapper's inputs go through the BIST mux straight from registers of the
+owning unit, and the read data is registered before any logic, because the
+access already takes a quarter of the cycle after its derate. The BIST compare
+hangs on that read register. We write our own simulation models of both
+macros, since the kit ships none for the 128 x 64, and ours take a stuck bit
+chosen by the testbench.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 1.0 ns
+     - everything but the AXI slave
+   * - ``axi_clk``
+     - 2.0 ns
+     - AXI4-Lite slave (``vox_axi``)
+
+Both clocks are divided from one root and timed together, with no exceptions
+between them. The SoC delivers ``axi_clk`` with its rising edge on every
+second rising edge of ``clk``. Requests cross between the domains by a toggle
+handshake, so neither side needs to know the other's phase. In scan shift both
+run at 10 ns.
+
+Both resets are synchronous and active low. A reset of one domain is
+registered into the other (no synchronizer is needed, since the clocks share a
+root), and both ends of the handshake are cleared by either reset. The minimum
+lengths follow from that handshake:
+
+- ``rst_n``, 8 ``clk`` cycles. The ``axi_clk`` side samples it within two
+  ``clk`` cycles and answers the request in flight with SLVERR at its next
+  edge, within four. The ``clk`` side clears its acknowledge toggle once
+  ``rst_n`` has been low for four cycles, so both toggles are zero before
+  either side leaves reset, with two cycles to spare.
+- ``axi_rst_n``, 4 ``axi_clk`` cycles. The ``clk`` side sees its copy one
+  cycle later and clears the acknowledge toggle. Four cycles also give the
+  AXI4-Lite interconnect a whole reset of its own channel.
+
+Every other register of a domain is cleared at the first edge of its reset.
+The outcome of each request in flight is given in the interface
+specification, section Resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Case analysis
+     - Clocks
+   * - ``func``
+     - ``scan_en`` = 0, BIST select = 0
+     - 1.0 and 2.0 ns
+   * - ``shift``
+     - ``scan_en`` = 1
+     - both 10 ns
+   * - ``bist``
+     - ``scan_en`` = 0, BIST select = 1
+     - 1.0 and 2.0 ns
+
+The BIST select is the output of one instantiated buffer cell
+(``u_mbist/u_bist_sel_buf``), so the constraints can name it in the flat
+layout.
+
+Test
+----
+
+Scan uses 16 chains within 2% of each other in length, stitched by placement
+after the first global placement. A lockup latch sits wherever a chain passes
+from ``axi_clk`` to ``clk`` flip-flops. Clock gates take ``scan_en`` as their
+test enable. The scan ports stand in the RTL, with ``scan_out`` tied low until
+the chains are stitched.
+
+Memory BIST runs March C- (10 operations a word) on all 20 macros at once, so
+a run takes 10 x 256 = 2,560 cycles plus the drain and a few cycles of
+overhead, well inside the specification's 8,000.
+
+Floorplan, power and clock
+--------------------------
+
+The outline is a 2:1 rectangle, long side east-west, sized for 52%
+utilization (standard cells, taps and macros over the core area) at the first
+placement of the scan netlist. With 27,046 um2 of macros and roughly 8,000 um2
+of cells, the core is near 367 x 184 um; the outline is fixed from the
+measured area at RTL freeze.
+
+Macros stand in two rows along the north and south edges of the core, 84 um
+tall, in R0 or MY, as back-to-back pairs whose pin edges face the vertical
+logic channels between pairs. They follow the data flow from west to east:
+the beam and point azimuth tables, then the twelve sector-window macros, then
+the weight, max-pool and centre azimuth macros. Each unit's logic sits in the
+channels beside its macros. The macros block only M1 to M4, so the west-east
+buses also run over them on M6 and M7. The north row leaves a gap at its
+centre for the AXI pins and slave, the south row one for the clock, reset,
+scan and BIST pins.
+
+Signal pins sit on M4 or M6 on the west and east edges and on M5 or M7 on the
+north and south edges. Signals route on M1 to M7. The grid has M1 and M2
+rails, M5 and M6 straps over the rows and macros (whose supply pins are on
+M4), and an M8 and M9 mesh that carries the block's supply pins.
+
+The ``clk`` tree starts at the south centre. Each macro input needs 50 ps of
+hold at every corner, so the macro clock pins are fed early by a planned
+offset rather than by many hold buffers. The ``axi_clk`` tree is balanced to
+the ``clk`` tree's insertion delay at the registers. Port budgets count from
+the mean clock arrival at the registers, so port registers stay within 30 ps
+of that mean and get no early branch.

@@ -1,0 +1,153 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by readers
+who had no part in it and who worked concrete cases through it. A second
+reading of the plan added R12 to R15. Each row gives the failing case as it
+stood in the plan, its severity, the fix now in the specification, and the
+testbench run (``+test=NAME``) or flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - With ``bev_ready`` only registered, the block learns of a transfer a
+       cycle late. It either repeats a beat, which the NPU adds twice, or
+       drops valid every other cycle. Scatter then needs 16,384 cycles, and a
+       full sector 49,152 against its 48,828.
+     - ``bev_ready`` drives the output register's load enable, with a
+       two-entry skid buffer behind it. The rest of scatter runs from
+       registered state.
+     - ``traffic_1101``, ``traffic_random`` (every beat counted once),
+       ``workload`` (full rate), placed timing of ``bev_ready``
+   * - R2
+     - high
+     - Max-pool words were taken as zero. After power-up, BIST or ``rst_n``
+       in mid-encode, the first point of a bin meets a stale 0x7F, and 127 is
+       sent.
+     - A 256-bit pooled bitmap per encoded sector. The first point of a bin
+       writes its word without reading.
+     - ``resets`` (``rst_n`` in mid-encode, then a clean case), ``bist``
+       (clean case after BIST), gate-level runs from random memory contents
+   * - R3
+     - high
+     - Bin-sum read, add and write: with the write four edges after the read,
+       it lands on the next point's read edge. Every back-to-back pair
+       collides.
+     - Reads in phase 0 of a fixed three-cycle slot, the write at read + 4
+       from a write register, a one-deep bypass from that register.
+     - ``traffic`` (points three cycles apart in one bin and in different
+       bins), ``workload``
+   * - R4
+     - high
+     - Toggle handshakes across a reset of one side: ``axi_rst_n`` clears the
+       request after a completed write, and the ``clk`` side runs a phantom
+       write. ``rst_n`` clears the acknowledge, and a read returns stale data
+       with OKAY.
+     - Each reset is registered into the other domain, both ends of the
+       handshake are cleared by either reset, ``clk``-side targets answer
+       SLVERR during ``rst_n``, and each reset has a minimum length.
+     - ``resets`` (each reset in each phase of a window write and read, at
+       its minimum length)
+   * - R5
+     - high
+     - BIST start while a beat waits for ``bev_ready`` drops valid in the
+       middle of a cell. After BIST the waiting sector is encoded from March
+       data, and ``pt_ready`` rises while the tables hold March data.
+     - BIST start drains the datapath and then clears it. The datapath enable
+       is cleared by ``rst_n`` and BIST and set by software. Window accesses
+       answer SLVERR during BIST.
+     - ``bist`` (start in every scatter state and with a window write in
+       flight, then a clean case after reload)
+   * - R6
+     - medium
+     - The macros have no write mask. A lone 64-bit record destroys the other
+       half of its word, a 32-bit AXI write zeroes the rest of a weight word,
+       and an odd last record is never written.
+     - A pair register per filling slot, with an odd record written at close.
+       The bin-sum pipeline drains at close. AXI windows assemble a 128-bit
+       staging word, written with its top lane.
+     - ``traffic`` (odd-count sectors, interleaved lags), ``axi`` (every lane
+       order, read back)
+   * - R7
+     - medium
+     - Settings changed mid-stream: rewriting the ring edges takes about 800
+       cycles, so a sector is binned with mixed edges. ``axi_rst_n`` alone
+       resets settings under running traffic.
+     - Two banks of ``clk``-domain settings with a commit. Each sector keeps
+       the bank it opened with. ``axi_rst_n`` does not touch the banks.
+     - ``commit`` (a commit mid-stream, then ``axi_rst_n`` alone in
+       mid-traffic)
+   * - R8
+     - medium
+     - The east port had no frame boundary, so the NPU could not tell when a
+       revolution's grid is complete.
+     - ``bev_last`` on the last beat of sector 1,023, with one zero beat when
+       that sector sends nothing.
+     - ``wrap`` (a revolution with and one without points in sector 1,023)
+   * - R9
+     - medium
+     - 16-bit AXI addresses cannot map all 20 macros directly (78,848 bytes).
+     - Direct windows only for the beam, azimuth and weight memories (13,312
+       bytes). The others are reached through an indirect pair while the
+       datapath is disabled.
+     - register map in the interface specification, ``axi`` (every window and
+       the indirect pair)
+   * - R10
+     - medium
+     - The SRAM wrappers cost about 440 cells each, not the planned 6,000 for
+       BIST and wrappers together, so the design is about 53,600 cells and
+       the core grows.
+     - The size table is corrected, and the lane count and outline follow the
+       first synthesis.
+     - first-synthesis cell count by unit in the run records; the
+       starting-utilization check at freeze
+   * - R11
+     - none
+     - Claimed: the east outputs miss 650 ps because the clock tree's latency
+       eats the time left after the budget.
+     - No change. Port budgets count from the mean clock arrival at the
+       registers, so the latency cancels. Port registers must stay within
+       30 ps of that mean.
+     - sign-off ``sdc``, ``slack`` and ``clocks`` on the routed layout
+   * - R12
+     - high
+     - With the output register loading only on ``bev_ready``, an empty
+       register never fills while the NPU waits for valid before it raises
+       ready. The stream hangs, the slots fill and ``pt_ready`` stays low.
+     - The output register loads when ``bev_ready`` is high or ``bev_valid``
+       is low.
+     - ``traffic_random`` (an NPU that waits for valid)
+   * - R13
+     - high
+     - The inactive bank can be rewritten while older sectors still use it,
+       for example sector 100 still filling with bank 0 after sector 101
+       opened with bank 1. Its binning, encoding and scatter then mix two
+       settings. The same holds for weight sets.
+     - A bank is busy while it is active, pending, or used by any live sector
+       or by scatter. A weight set is busy while a busy bank names it. Writes
+       to a busy bank or weight set answer SLVERR, and ``BANK_STATUS`` shows
+       both.
+     - ``commit`` (writes to the busy bank and the busy weight set)
+   * - R14
+     - high
+     - A commit in mid-revolution puts sectors of one NPU frame on two grids.
+     - A commit takes effect only when sector 0 opens, or at the first
+       opening after ``rst_n``, BIST or a rise of the datapath enable.
+     - ``commit``, ``wrap``
+   * - R15
+     - high
+     - ``rst_n`` clears the ``clk``-side acknowledge while a request is in
+       flight. The AXI side sees acknowledge equal to request and answers
+       OKAY for a write that never happened.
+     - The ``clk`` side stops serving at the first edge of ``rst_n`` but
+       clears its acknowledge only after four cycles of reset, when the AXI
+       side has seen its copy of the reset and answered SLVERR.
+     - ``resets`` (``rst_n`` in each cycle of a window write and read)
