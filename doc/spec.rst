@@ -47,9 +47,39 @@ lasts 4 x 12,207 = 48,828 cycles.
 
 The encoder runs ``ENC_LANES / 4`` points at a time and spends 128 cycles on a
 batch, so a sector of n points takes 128 x ceil(n / (``ENC_LANES`` / 4))
-cycles. At 12 lanes a full sector takes 43,691 cycles and, with scatter,
-51,883, which misses the budget. 16 lanes is therefore the smallest count that
-sustains full density. The testbench measures the sustained rate as
+cycles. For a full sector of 1,024 points:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ENC_LANES``
+     - Points a batch
+     - Encoder cycles
+     - With scatter
+     - Share of 48,828
+   * - 12
+     - 3
+     - 43,776
+     - 51,968
+     - 106%
+   * - 16
+     - 4
+     - 32,768
+     - 40,960
+     - 84%
+   * - 20
+     - 5
+     - 26,240
+     - 34,432
+     - 71%
+   * - 24
+     - 6
+     - 21,888
+     - 30,080
+     - 62%
+
+At 12 lanes the encoder and scatter miss the sector budget, so 16 is the
+smallest count that sustains full density. The testbench measures the sustained rate as
 ``FIGURE cycles_per_point``; the specification's limit is 47.6.
 
 Binning
