@@ -1,0 +1,173 @@
+"""Hand-computed checks of the reference model."""
+
+import os
+import sys
+import unittest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from vox_model import (BANK_BASE, OKAY, REG_BANK_STATUS, REG_COMMIT, REG_CTRL,
+                       REG_DROP_LATE, REG_DROP_RANGE, REG_FLUSH, SLVERR, Sector,
+                       Vox)
+
+Q15_ONE = 32767
+
+
+def lane(sin, cos):
+    return (sin & 0xFFFF) | ((cos & 0xFFFF) << 16)
+
+
+def point(r, intensity, beam, column):
+    return r | (intensity << 16) | (beam << 24) | (column << 31)
+
+
+def write_word(model, base, word, value, lanes):
+    stride = 4 * lanes
+    for l in range(lanes):
+        assert model.write(base + stride * word + 4 * l, value >> (32 * l)) == OKAY
+
+
+def load(model, bank=1, wset=1, edge_step=500):
+    """Flat tables: elevation 0, every azimuth entry and centre at angle 0."""
+    for b in range(128):
+        write_word(model, 0x1000, b, lane(0, Q15_ONE), 2)
+    flat = sum(lane(0, Q15_ONE) << (32 * k) for k in range(4))
+    for w in range(256):
+        write_word(model, 0x2000, w, flat, 4)
+        write_word(model, 0x3000, w, flat, 4)
+    base = BANK_BASE[bank]
+    for k in range(64):
+        assert model.write(base + 4 * k, edge_step * (k + 1)) == OKAY
+    for j, thr in enumerate((-10, 0, 10)):
+        assert model.write(base + 0x100 + 4 * j, thr & 0xFFFF) == OKAY
+    model.write(base + 0x10C, 4)
+    model.write(base + 0x110, -5120 & 0xFFFF)
+    model.write(base + 0x114, -5120 & 0xFFFF)
+    model.write(base + 0x118, 3277)
+    for k in range(8):
+        model.write(base + 0x120 + 4 * k, (1 << 8) | 1)
+    model.write(base + 0x140, wset)
+    # channel ch: f0 - f3 on odd channels, f0 on even ones, bias ch, mult 1, shift 1
+    for ch in range(64):
+        weights = 1 | ((0xFF << 24) if ch % 2 else 0)
+        word = weights | (ch << 64) | (1 << 96) | (1 << 112)
+        write_word(model, 0x4000, 64 * wset + ch, word, 4)
+
+
+def enabled_model():
+    model = Vox()
+    load(model)
+    assert model.write(REG_COMMIT, 1) == OKAY
+    assert model.write(REG_CTRL, 1) == OKAY
+    return model
+
+
+class SinglePoint(unittest.TestCase):
+
+    def test_record_and_beats(self):
+        model = enabled_model()
+        self.assertEqual(model.point(point(1000, 100, 0, 0)), "taken")
+        sector = model.filling[0]
+        self.assertEqual(sector.number, 0)
+        self.assertEqual(sector.bank, 1)
+        # rho 999, x 998, ring 1 (edge 500 <= 999 < 1000), slice 2 (z 0)
+        self.assertEqual(sector.records, [(249, 0, 0, 3, 100, 6)])
+
+        model.write(REG_FLUSH, 1)
+        self.assertEqual(len(model.beats), 32)
+        # rc 750, cx 749, gx 75127 (col 293, ax 119), gy 65540 (row 256, ay 4)
+        weights = (134, 117, 2, 1)
+        cells = ((256, 293), (256, 294), (257, 293), (257, 294))
+        pooled = [(124 + ch) >> 1 if ch % 2 == 0 else (74 + ch) >> 1 for ch in range(64)]
+        for n, (data, tag, last) in enumerate(model.beats):
+            cell, g = divmod(n, 8)
+            row, col = cells[cell]
+            self.assertEqual(tag, (row << 15) | (col << 6) | (8 * g))
+            self.assertEqual(last, 0)
+            for j in range(8):
+                value = (data >> (16 * j)) & 0xFFFF
+                self.assertEqual(value, weights[cell] * pooled[8 * g + j])
+
+    def test_range_drops(self):
+        model = enabled_model()
+        self.assertEqual(model.point(point(0, 1, 0, 0)), "range")
+        # rho 32998 lies beyond the last edge, 32000
+        self.assertEqual(model.point(point(33000, 1, 0, 1)), "range")
+        self.assertEqual(model.read(REG_DROP_RANGE), (OKAY, 2))
+
+
+class OneBin(unittest.TestCase):
+
+    def test_means_and_features(self):
+        model = enabled_model()
+        sector = Sector(7, 1)
+        # Sx 304 over 3 points: recip 21845, mean 101; for -304 the floor gives -102
+        sector.records = [(100, -100, 5, 3, 10, 6), (101, -101, 5, 3, 30, 6),
+                          (103, -103, 5, 3, 20, 6)]
+        feat = model.features(sector).tolist()
+        self.assertEqual([row[5] for row in feat], [-1, 0, 1])
+        self.assertEqual([row[6] for row in feat], [1, 0, -1])
+        self.assertEqual([row[0] for row in feat], [50, 50, 51])
+        self.assertEqual([row[3] for row in feat], [5, 15, 10])
+
+        # pool: even channels take the largest f0, odd ones the largest f0 - f3
+        pooled = model.encode(sector)
+        self.assertEqual(list(pooled), [6])
+        self.assertEqual(pooled[6][0], (51 + 0) >> 1)
+        self.assertEqual(pooled[6][1], (50 - 5 + 1) >> 1)
+
+
+class LastBeat(unittest.TestCase):
+
+    def test_empty_sector_1023(self):
+        model = enabled_model()
+        model.point(point(1000, 1, 0, 4088))
+        self.assertEqual(model.newest, 1022)
+        sector_1022 = len(model.beats)
+        model.point(point(1000, 1, 0, 8))
+        # 1022 closes by column, 1023, 0 and 1 open and close empty, 2 fills
+        self.assertEqual(model.newest, 2)
+        self.assertEqual(len(model.beats), 32 + sector_1022 + 1)
+        self.assertEqual(model.beats[-1], (0, 0, 1))
+        self.assertTrue(all(last == 0 for _, _, last in model.beats[:-1]))
+
+    def test_last_beat_of_sector_1023(self):
+        model = enabled_model()
+        model.point(point(1000, 1, 0, 4092))
+        model.point(point(1000, 1, 0, 8))
+        self.assertEqual(len(model.beats), 32)
+        self.assertEqual(model.beats[-1][2], 1)
+        self.assertEqual(sum(last for _, _, last in model.beats), 1)
+
+
+class Commit(unittest.TestCase):
+
+    def test_commit_at_sector_0(self):
+        model = enabled_model()
+        self.assertEqual(model.read(REG_BANK_STATUS), (OKAY, 0x0003030E))
+        model.point(point(1000, 1, 0, 4000))
+        self.assertEqual(model.active, 1)
+        model.write(REG_FLUSH, 1)
+        model.drain()
+        self.assertEqual(model.read(REG_BANK_STATUS), (OKAY, 0x00030209))
+
+        # bank 1 and weight set 1 are busy, bank 0 is free
+        self.assertEqual(model.write(BANK_BASE[1] + 0x118, 1), SLVERR)
+        self.assertEqual(model.write(0x4000 + 16 * 64 + 12, 0), SLVERR)
+        load(model, bank=0, wset=2, edge_step=400)
+        self.assertEqual(model.write(REG_COMMIT, 1), OKAY)
+        self.assertEqual(model.write(REG_COMMIT, 1), SLVERR)
+        self.assertEqual(model.read(REG_BANK_STATUS), (OKAY, 0x0003060F))
+
+        model.point(point(1000, 1, 0, 4088))
+        model.point(point(1000, 1, 0, 12))
+        self.assertEqual(model.active, 0)
+        self.assertEqual(model.filling[0].number, 3)
+        self.assertEqual(model.filling[0].bank, 0)
+        self.assertEqual(model.read(REG_DROP_LATE), (OKAY, 0))
+        model.drain()
+        self.assertEqual(model.read(REG_BANK_STATUS), (OKAY, 0x00030404))
+
+
+if __name__ == "__main__":
+    unittest.main()
