@@ -242,12 +242,16 @@ changed, for:
 - a ``COMMIT`` while a commit is pending;
 - a ``DBG_CMD`` while the datapath is enabled or not idle.
 
+Every read answered SLVERR returns 0.
+
 Only ``ID`` and ``AXI_STATUS`` live in the ``axi_clk`` domain. Every other
 access is carried to the ``clk`` domain by a toggle handshake and is answered
 when the ``clk`` side has carried it out.
 
 Register map
 ------------
+
+Register bits outside the listed fields are ignored on write and read as 0.
 
 Control and status
 ~~~~~~~~~~~~~~~~~~
@@ -400,8 +404,9 @@ The beam table, the two azimuth tables and the weight memory are mapped
 directly. Each macro word is assembled from 32-bit lanes in a 128-bit staging
 register: a write to any lane but the top one stores the lane in the staging
 register only; a write to the top lane writes the macro word {top lane,
-staging bits below it} to the addressed word. The lanes below the top one may
-be written in any order and reach the macro only with the next top-lane write.
+staging bits below it} to the addressed word and leaves the staging register
+as it is. A window write answered SLVERR does not touch the staging register
+either. The lanes below the top one may be written in any order and reach the macro only with the next top-lane write.
 There is one staging register for all windows, and its lane index comes from
 the address alone. A read returns the lane of the macro word at once, and does
 not touch the staging register.
@@ -480,8 +485,8 @@ Indirect debug access
 word into ``DBG_DATA0`` to ``DBG_DATA3``, and ``DBG_CMD`` = 2 writes those four
 registers to the word; the response comes when the access is done. A 64-bit
 macro takes bits 63:0 and returns zero above them. Words beyond the depth of
-the 128 x 64 macro read as zero and are not written. ``DBG_CMD`` answers SLVERR
-unless ``CTRL.ENABLE`` is clear and ``BANK_STATUS`` shows the datapath idle.
+the 128 x 64 macro read as zero and are not written, as do all words of macro
+numbers 20 to 31. ``DBG_CMD`` answers SLVERR unless ``CTRL.ENABLE`` is clear and ``BANK_STATUS`` shows the datapath idle.
 
 Macro numbering
 ~~~~~~~~~~~~~~~

@@ -145,19 +145,21 @@ raw column c. The window then acts in this order:
 
 1. Close: while a sector f is filling and c has passed its end by the largest
    lag, that is ((c - (4f + 4 + L)) mod 4096) < 2048 with L the ``MAX_LAG`` of
-   f's bank (at most 4), f is closed.
+   f's bank (at most 4), f is closed. Filling sectors are tested and closed
+   oldest first.
 2. If s is filling, the point goes to its slot.
 3. If s lies up to 511 sectors behind the newest sector opened ((newest - s)
    mod 1024 < 512), the point is late.
 4. Otherwise sectors open in sequence, newest + 1, newest + 2, ..., up to s.
    Every sector in between opens and closes empty, so each revolution passes
-   every sector, sector 0 and sector 1,023 included. A third filling sector
-   forces the oldest to close first. An opening waits for an EMPTY slot, with
+   every sector, sector 0 and sector 1,023 included. A sector in between
+   closes as soon as it has opened, before the next one opens. A third filling
+   sector forces the oldest to close first. An opening waits for an EMPTY slot, with
    ``pt_ready`` low meanwhile.
 
 After ``rst_n``, after BIST and after ``CTRL.ENABLE`` rises, no sector has
 opened yet, and the first request opens s at once. A write to ``FLUSH`` closes
-every filling sector; the history is kept, so later points for those sectors
+every filling sector, oldest first; the history is kept, so later points for those sectors
 are late.
 
 A sector takes the active bank when it opens. If a commit is pending and the
