@@ -406,8 +406,8 @@ register: a write to any lane but the top one stores the lane in the staging
 register only; a write to the top lane writes the macro word {top lane,
 staging bits below it} to the addressed word and leaves the staging register
 as it is. A window write answered SLVERR does not touch the staging register
-either. The lanes below the top one may be written in any order and reach the macro only with the next top-lane write.
-There is one staging register for all windows, and its lane index comes from
+either. The lanes below the top one may be written in any order and reach
+the macro only with the next top-lane write. There is one staging register for all windows, and its lane index comes from
 the address alone. A read returns the lane of the macro word at once, and does
 not touch the staging register.
 
