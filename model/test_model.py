@@ -117,6 +117,71 @@ class OneBin(unittest.TestCase):
         self.assertEqual(pooled[6][1], (50 - 5 + 1) >> 1)
 
 
+class LinearLayer(unittest.TestCase):
+
+    def test_against_scalar_formula(self):
+        model = Vox()
+        load(model)
+        sector = Sector(9, 1)
+        sector.records = [(40 * k - 300, 7 - 3 * k, k - 20, k, 200 - k, 4 * (k % 5))
+                          for k in range(23)]
+        # one channel with a large bias, multiplier and shift
+        word = 0x80 | (0x7F << 8) | ((-2000000 & 0xFFFFFFFF) << 64) | (0xFFFF << 96) | (40 << 112)
+        write_word(model, 0x4000, 64 + 63, word, 4)
+        feat = model.features(sector).tolist()
+        pooled = model.encode(sector)
+        expect = {}
+        for rec, f in zip(sector.records, feat):
+            for ch in range(64):
+                word = model.wgt.word(64 + ch)
+                acc = (word >> 64) & 0xFFFFFFFF
+                acc = acc - (1 << 32) if acc >> 31 else acc
+                for k in range(8):
+                    w = (word >> (8 * k)) & 0xFF
+                    acc += (w - 256 if w > 127 else w) * f[k]
+                t = (acc * ((word >> 96) & 0xFFFF)) >> ((word >> 112) & 0x3F)
+                y = min(127, max(0, t))
+                row = expect.setdefault(rec[5], [0] * 64)
+                row[ch] = max(row[ch], y)
+        self.assertEqual(pooled, expect)
+        # channel 63: (-2000000 - 128 f0 + 127 f1) * 65535 >> 40 is -1, so 0
+        self.assertTrue(all(row[63] == 0 for row in pooled.values()))
+
+
+class RegisterPort(unittest.TestCase):
+
+    def test_staging_and_errors(self):
+        model = Vox()
+        model.write(0x2000 + 16 * 3 + 4, 0x11111111)
+        model.write(0x2000 + 16 * 3 + 12, 0x33333333)
+        self.assertEqual(model.read(0x2000 + 16 * 3 + 4), (OKAY, 0x11111111))
+        self.assertEqual(model.read(0x2000 + 16 * 3 + 12), (OKAY, 0x33333333))
+        # lanes 0 and 2 were never written: no expected value
+        self.assertEqual(model.read(0x2000 + 16 * 3), (OKAY, None))
+        # the beam top lane does not touch staging lane 1
+        model.write(0x1000 + 4, 0x5)
+        model.write(0x3000 + 12, 0x6)
+        self.assertEqual(model.read(0x3000 + 4), (OKAY, 0x11111111))
+        self.assertEqual(model.read(0x0014), (SLVERR, 0))
+        self.assertEqual(model.write(0x0020, 1), SLVERR)
+        self.assertEqual(model.read(0x0344), (SLVERR, 0))
+        self.assertEqual(model.write(0x0200, 1), SLVERR)
+        self.assertEqual(model.write(0x0418, 0xFFFF1234), OKAY)
+        self.assertEqual(model.read(0x0418), (OKAY, 0x1234))
+
+    def test_debug_port(self):
+        model = Vox()
+        model.write(0x0040, (0 << 8) | 7)
+        for k in range(4):
+            model.write(0x0044 + 4 * k, 0x10 + k)
+        self.assertEqual(model.write(0x0054, 2), OKAY)
+        self.assertEqual(model.read(0x1000 + 8 * 7 + 4), (OKAY, 0x11))
+        self.assertEqual(model.write(0x0054, 1), OKAY)
+        self.assertEqual([model.read(0x0044 + 4 * k)[1] for k in range(4)], [0x10, 0x11, 0, 0])
+        model.write(0x0010, 1)
+        self.assertEqual(model.write(0x0054, 1), SLVERR)
+
+
 class LastBeat(unittest.TestCase):
 
     def test_empty_sector_1023(self):

@@ -260,6 +260,9 @@ class Vox:
         if sector is None:
             self.drop_late = (self.drop_late + 1) & mask(32)
             return "late"
+        if r == 0:
+            self.drop_range = (self.drop_range + 1) & mask(32)
+            return "range"
         bank = self.banks[sector.bank]
 
         lane = self.az.word(e >> 2) >> (32 * (e % 4))
@@ -278,7 +281,7 @@ class Vox:
         z4 = zc >> 2
         slc = sum(1 for j in range(3) if z4 >= signed(bank.need(bank.slice_thr[j]), 16))
 
-        if r == 0 or ring == 64:
+        if ring == 64:
             self.drop_range = (self.drop_range + 1) & mask(32)
             return "range"
         if len(sector.records) >= SECTOR_POINTS:
