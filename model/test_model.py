@@ -8,7 +8,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from vox_model import (BANK_BASE, OKAY, REG_BANK_STATUS, REG_COMMIT, REG_CTRL,
                        REG_DROP_LATE, REG_DROP_RANGE, REG_FLUSH, SLVERR, Sector,
-                       Vox)
+                       Vox, replay)
 
 Q15_ONE = 32767
 
@@ -232,6 +232,24 @@ class Commit(unittest.TestCase):
         self.assertEqual(model.read(REG_DROP_LATE), (OKAY, 0))
         model.drain()
         self.assertEqual(model.read(REG_BANK_STATUS), (OKAY, 0x00030404))
+
+
+class CaseFiles(unittest.TestCase):
+
+    def test_cases_replay(self):
+        folder = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))),
+                              "tests", "cases")
+        names = sorted(os.listdir(folder))
+        self.assertEqual(names, ["axi", "commit", "short", "traffic", "workload", "wrap"])
+        for name in names:
+            beats, errors = replay(os.path.join(folder, name, "ops.hex"))
+            self.assertEqual(errors, [], name)
+            lines = [line.strip() for line in open(os.path.join(folder, name, "beats.hex"))]
+            self.assertTrue(lines[0].startswith("// generated"))
+            self.assertEqual(lines[-1], "f" * 40)
+            expect = [int(line, 16) for line in lines[1:-1]]
+            got = [(last << 152) | (tag << 128) | data for data, tag, last in beats]
+            self.assertEqual(got, expect, name)
 
 
 if __name__ == "__main__":

@@ -223,6 +223,19 @@ class Vox:
         self.points = 0
         self.clear_datapath()
 
+    def bist(self):
+        """BIST: clears the datapath, CTRL and the counters, and the macros."""
+        self.enable = 0
+        self.drop_range = 0
+        self.drop_late = 0
+        self.drop_full = 0
+        self.points = 0
+        for memory in (self.beam, self.az, self.ctr, self.wgt):
+            memory.forget()
+        for memory in self.ring + self.sums + self.pool:
+            memory.forget()
+        self.clear_datapath()
+
     def clear_datapath(self):
         self.newest = None
         self.filling = []
@@ -651,3 +664,38 @@ class Vox:
         self.flush()
         self.idle = True
         self.maybe_live = set()
+
+
+def replay(ops_path):
+    """Runs a case file through a fresh model.
+
+    Returns the beats and a list of mismatches between the file's expected
+    responses and data and the model's.
+    """
+    model = Vox()
+    errors = []
+    for number, line in enumerate(open(ops_path)):
+        line = line.strip()
+        if not line or line.startswith("//"):
+            continue
+        op = int(line, 16)
+        code = op >> 60
+        addr = (op >> 32) & 0xFFFF
+        data = op & mask(32)
+        if code == 0x1:
+            model.point(op & mask(48))
+        elif code == 0x2:
+            resp = model.write(addr, data)
+            if (resp == SLVERR) != bool((op >> 48) & 1):
+                errors.append((number, "write response"))
+        elif code == 0x3:
+            resp, value = model.read(addr)
+            if (resp == SLVERR) != bool((op >> 48) & 1):
+                errors.append((number, "read response"))
+            if not (op >> 49) & 1 and value != data:
+                errors.append((number, "read data"))
+        elif code == 0x4:
+            model.drain()
+        elif code == 0xF:
+            break
+    return model.beats, errors
