@@ -407,7 +407,7 @@ register only; a write to the top lane writes the macro word {top lane,
 staging bits below it} to the addressed word and leaves the staging register
 as it is. A window write answered SLVERR does not touch the staging register
 either. The lanes below the top one may be written in any order and reach
-the macro only with the next top-lane write. There is one staging register for all windows, and its lane index comes from
+the macro only with the next top-lane write. There is one staging register for all windows, cleared by ``rst_n``, and its lane index comes from
 the address alone. A read returns the lane of the macro word at once, and does
 not touch the staging register.
 
@@ -487,6 +487,7 @@ registers to the word; the response comes when the access is done. A 64-bit
 macro takes bits 63:0 and returns zero above them. Words beyond the depth of
 the 128 x 64 macro read as zero and are not written, as do all words of macro
 numbers 20 to 31. ``DBG_CMD`` answers SLVERR unless ``CTRL.ENABLE`` is clear and ``BANK_STATUS`` shows the datapath idle.
+Debug writes are not held to the busy rules of banks and weight sets.
 
 Macro numbering
 ~~~~~~~~~~~~~~~

@@ -160,7 +160,9 @@ raw column c. The window then acts in this order:
 After ``rst_n``, after BIST and after ``CTRL.ENABLE`` rises, no sector has
 opened yet, and the first request opens s at once. A write to ``FLUSH`` closes
 every filling sector, oldest first; the history is kept, so later points for those sectors
-are late.
+are late. Clearing ``CTRL.ENABLE`` leaves filling sectors as they are. A rise
+of ``CTRL.ENABLE`` first closes every filling sector, as ``FLUSH`` does, and
+then forgets the history.
 
 A sector takes the active bank when it opens. If a commit is pending and the
 sector is 0, or it is the first opening after ``rst_n``, BIST or a rise of
