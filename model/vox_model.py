@@ -526,7 +526,7 @@ class Vox:
         if addr == REG_CTRL:
             rise = (data & 1) and not self.enable
             if rise and self.filling:
-                raise Unknown("CTRL.ENABLE rises with sectors filling")
+                self.flush()
             self.enable = data & 1
             if rise:
                 self.newest = None
