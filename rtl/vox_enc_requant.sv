@@ -1,0 +1,48 @@
+// Requantization and ReLU for two point slots, which take turns: the even
+// slot enters stage 1 one cycle before the odd one.
+module vox_enc_requant (
+  input  logic        clk,
+  input  logic        load_even,
+  input  logic        load_odd,
+  input  logic        load_sum,
+  input  logic [31:0] acc_even,
+  input  logic [31:0] acc_odd,
+  input  logic [15:0] mult,
+  input  logic [5:0]  shift,
+  output logic [7:0]  y
+);
+
+  logic signed [31:0] acc_pick;
+  logic signed [39:0] product_low;
+  logic signed [39:0] product_high;
+  logic [5:0]         shift_1;
+  logic signed [47:0] product;
+  logic [5:0]         shift_2;
+  logic [46:0]        shifted;
+  logic               saturate;
+
+  assign acc_pick = load_odd ? acc_odd : acc_even;
+
+  // stage 1: two 32 x 8 products
+  always_ff @(posedge clk) begin
+    if (load_even || load_odd) begin
+      product_low <= acc_pick * $signed({1'b0, mult[7:0]});
+      product_high <= acc_pick * $signed({1'b0, mult[15:8]});
+      shift_1 <= shift;
+    end
+  end
+
+  // stage 2: full product
+  always_ff @(posedge clk) begin
+    if (load_sum) begin
+      product <= 48'(product_low) + (48'(product_high) <<< 8);
+      shift_2 <= shift_1;
+    end
+  end
+
+  // stage 3: shift and clamp to 0..127
+  assign shifted = product[46:0] >> shift_2;
+  assign saturate = |shifted[46:7];
+  assign y = product[47] ? 8'd0 : saturate ? 8'd127 : {1'b0, shifted[6:0]};
+
+endmodule
