@@ -490,7 +490,9 @@ module vox_regs
 
   // staging word of the windows, lanes 0 to 2
   always_ff @(posedge clk) begin
-    if (execute && staging_write) begin
+    if (!rst_n) begin
+      staging <= '0;
+    end else if (execute && staging_write) begin
       staging[window_lane] <= cmd_wdata;
     end
   end
