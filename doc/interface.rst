@@ -311,7 +311,7 @@ Control and status
      - ``BIST_CYCLES``
      - RO
      - ``clk`` cycles of the last BIST run, from the start request to done,
-       drain included.
+       drain included. While BIST runs it counts the current run.
    * - 0x0030
      - ``DROP_RANGE``
      - RO
