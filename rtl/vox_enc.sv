@@ -125,7 +125,8 @@ module vox_enc
   logic         lane_load;
   logic [11:1]  lane_token;
   logic [5:0]   lane_channel [11:1];
-  logic [63:0]  weights;
+  logic [31:0]  weights;
+  logic [31:0]  weights_high;
   logic [31:0]  weight_bias;
   logic [15:0]  weight_mult;
   logic [5:0]   weight_shift;
@@ -449,10 +450,16 @@ module vox_enc
     end
   end
 
-  // channel word, then bias, multiplier and shift kept for the later stages
+  // channel word: weights 0 to 3 for the first lane cycle, 4 to 7 for the
+  // second, then bias, multiplier and shift kept for the later stages
   always_ff @(posedge clk) begin
     if (lane_token[3]) begin
-      weights <= wgt_rdata[63:0];
+      weights <= wgt_rdata[31:0];
+      weights_high <= wgt_rdata[63:32];
+    end else if (lane_token[4]) begin
+      weights <= weights_high;
+    end
+    if (lane_token[3]) begin
       weight_bias <= wgt_rdata[95:64];
       weight_mult <= wgt_rdata[111:96];
       weight_shift <= wgt_rdata[117:112];
@@ -471,8 +478,8 @@ module vox_enc
   for (genvar s = 0; s < SLOTS; s++) begin : g_lane
     vox_enc_lane u_lane (
       .clk      (clk),
+      .rst_n    (rst_n),
       .half0    (lane_token[4]),
-      .half1    (lane_token[5]),
       .acc_load (lane_token[6]),
       .weights  (weights),
       .features (lane_features[s]),

@@ -2,29 +2,37 @@
 // per channel, then the bias add.
 module vox_enc_lane (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        half0,
-  input  logic        half1,
   input  logic        acc_load,
-  input  logic [63:0] weights,
+  input  logic [31:0] weights,
   input  logic [63:0] features,
   input  logic [31:0] bias,
   output logic [31:0] acc
 );
 
-  logic [3:0][7:0]     weight_pick;
+  logic                half1;
   logic [3:0][7:0]     feature_pick;
   logic signed [15:0]  product [4];
   logic signed [17:0]  half_sum;
   logic signed [17:0]  first_sum;
   logic signed [18:0]  channel_sum;
 
-  // weights 0 to 3 in the first cycle, 4 to 7 in the second
-  assign weight_pick = half1 ? weights[63:32] : weights[31:0];
+  // A local copy of the second-half flag keeps the select fanout small.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      half1 <= 1'b0;
+    end else begin
+      half1 <= half0;
+    end
+  end
+
+  // features 0 to 3 in the first cycle, 4 to 7 in the second
   assign feature_pick = half1 ? features[63:32] : features[31:0];
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      product[k] = $signed(weight_pick[k]) * $signed(feature_pick[k]);
+      product[k] = $signed(weights[8*k +: 8]) * $signed(feature_pick[k]);
     end
   end
 
