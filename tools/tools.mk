@@ -1,0 +1,18 @@
+# The tools of each step. The Makefile and the flow name none of them; a
+# change of tool is a change of this file and of tools/synth.tcl.
+
+# Synthesis: gatesyn runs tools/synth.tcl with OUT_DIR SDC RTL...
+SYNTH := gatesyn
+SYNTH_RUN := $(SYNTH) tools/synth.tcl
+
+# Layout: laypnr runs the flow's OpenROAD scripts
+PNR := laypnr
+PNR_RUN := $(PNR) -exit
+
+# Simulation: poppy compiles and runs the bench in one step; plusargs follow
+# the sources
+SIM := poppy
+SIM_RUN := $(SIM) sim --top
+
+# Equivalence
+LEC := eqcheck
