@@ -8,7 +8,7 @@ set_case_analysis 0 [get_ports scan_en]
 
 # The SRAM wrappers take the BIST controller's requests, so the March paths
 # into the macros and the compares behind them are timed.
-set_case_analysis 1 [get_pins u_mbist.u_bist_sel_buf/Y]
+set_case_analysis 1 $bist_select
 
 set pt_budget 450
 set bev_budget 650

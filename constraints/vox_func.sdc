@@ -7,7 +7,7 @@ source constraints/vox_clocks.sdc
 set_case_analysis 0 [get_ports scan_en]
 
 # The SRAM wrappers take the datapath's requests, not the BIST controller's.
-set_case_analysis 0 [get_pins u_mbist.u_bist_sel_buf/Y]
+set_case_analysis 0 $bist_select
 
 set pt_budget 450
 set bev_budget 650
