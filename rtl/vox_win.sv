@@ -100,12 +100,13 @@ module vox_win
   logic         fly_valid;
   logic [1:0]   fly_slot;
   logic [7:0]   fly_bin;
-  logic         fly_occupied;
+  logic         fly_bypass;
+  logic [3:0]   fly_read;
+  logic         bypass_next;
   logic [13:0]  fly_x;
   logic [13:0]  fly_y;
   logic [11:0]  fly_z;
   logic         add;
-  logic         bypass;
   logic [127:0] sum_base;
   logic [127:0] sum_next;
   logic         wr_valid;
@@ -134,15 +135,17 @@ module vox_win
   logic [3:0]      sum_load_pick;
 
   // read returns
-  logic [7:0]   ring_pick_b;
-  logic [7:0]   ring_pick_c;
   logic         rec_half_a;
-  logic         rec_half_b;
-  logic         rec_half_c;
+  logic         ring_whole_a;
+  logic [7:0]   ring_low_b;
+  logic [7:0]   ring_low_c;
+  logic [7:0]   ring_high_b;
+  logic [7:0]   ring_high_c;
   logic [3:0]   sum_pick_a;
   logic [3:0]   sum_pick_b;
   logic [3:0]   sum_pick_c;
-  logic [127:0] ring_word;
+  logic [63:0]  ring_low;
+  logic [63:0]  ring_high;
   logic [127:0] sum_word;
 
   // debug access
@@ -312,25 +315,37 @@ module vox_win
     end
   end
 
+  // The previous point's sum may not have reached the macro before this
+  // point's read, so it is taken from the write register when the bin
+  // matches. At the issue that point is either in its add or already in the
+  // write register.
+  always_comb begin
+    if (add) begin
+      bypass_next = (fly_slot == pend_slot) & (fly_bin == pend_bin);
+    end else begin
+      bypass_next = (wr_slot == pend_slot) & (wr_bin == pend_bin);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (issue) begin
       fly_slot <= pend_slot;
       fly_bin <= pend_bin;
-      fly_occupied <= occupied;
+      fly_bypass <= occupied & bypass_next;
+      for (int k = 0; k < 4; k++) begin
+        fly_read[k] <= occupied & ~bypass_next & (pend_slot == 2'(k));
+      end
       fly_x <= pend_x;
       fly_y <= pend_y;
       fly_z <= pend_z;
     end
   end
 
-  // Add. The previous point's sum may not have reached the macro before this
-  // point's read, so it is taken from the write register when the bin matches.
-  assign bypass = (wr_slot == fly_slot) & (wr_bin == fly_bin);
-
+  // add
   always_comb begin
-    sum_base = '0;
-    if (fly_occupied) begin
-      sum_base = bypass ? sum_wdata : sum_rdata[fly_slot];
+    sum_base = {128{fly_bypass}} & sum_wdata;
+    for (int k = 0; k < 4; k++) begin
+      sum_base = sum_base | ({128{fly_read[k]}} & sum_rdata[k]);
     end
     sum_next[31:0] = sum_base[31:0] + {{18{fly_x[13]}}, fly_x};
     sum_next[63:32] = sum_base[63:32] + {{18{fly_y[13]}}, fly_y};
@@ -511,26 +526,31 @@ module vox_win
     end
   end
 
-  // read return selects, aligned with the wrapper's read data
+  // Read return selects, aligned with the wrapper's read data. Each half of
+  // the ring words has its own select, so a record needs no mux after the
+  // select, and a debug read takes both halves.
   always_ff @(posedge clk) begin
     if (!rst_n || dp_clear) begin
-      ring_pick_b <= '0;
-      ring_pick_c <= '0;
       rec_half_a <= 1'b0;
-      rec_half_b <= 1'b0;
-      rec_half_c <= 1'b0;
+      ring_whole_a <= 1'b0;
+      ring_low_b <= '0;
+      ring_low_c <= '0;
+      ring_high_b <= '0;
+      ring_high_c <= '0;
       sum_pick_a <= '0;
       sum_pick_b <= '0;
       sum_pick_c <= '0;
     end else begin
-      for (int k = 0; k < 4; k++) begin
-        ring_pick_b[2 * k] <= ring_ce[2 * k] & ~ring_we[k];
-        ring_pick_b[2 * k + 1] <= ring_ce[2 * k + 1] & ~ring_we[k];
-      end
-      ring_pick_c <= ring_pick_b;
       rec_half_a <= rec_index[0];
-      rec_half_b <= rec_half_a;
-      rec_half_c <= rec_half_b;
+      ring_whole_a <= dbg_start;
+      for (int k = 0; k < 4; k++) begin
+        for (int h = 0; h < 2; h++) begin
+          ring_low_b[2 * k + h] <= ring_ce[2 * k + h] & ~ring_we[k] & (ring_whole_a | ~rec_half_a);
+          ring_high_b[2 * k + h] <= ring_ce[2 * k + h] & ~ring_we[k] & (ring_whole_a | rec_half_a);
+        end
+      end
+      ring_low_c <= ring_low_b;
+      ring_high_c <= ring_high_b;
       sum_pick_a <= sum_load_pick;
       sum_pick_b <= sum_pick_a;
       sum_pick_c <= sum_pick_b;
@@ -538,9 +558,11 @@ module vox_win
   end
 
   always_comb begin
-    ring_word = '0;
+    ring_low = '0;
+    ring_high = '0;
     for (int m = 0; m < 8; m++) begin
-      ring_word = ring_word | ({128{ring_pick_c[m]}} & ring_rdata[m]);
+      ring_low = ring_low | ({64{ring_low_c[m]}} & ring_rdata[m][63:0]);
+      ring_high = ring_high | ({64{ring_high_c[m]}} & ring_rdata[m][127:64]);
     end
     sum_word = '0;
     for (int k = 0; k < 4; k++) begin
@@ -548,9 +570,9 @@ module vox_win
     end
   end
 
-  assign rec_data = rec_half_c ? ring_word[127:64] : ring_word[63:0];
+  assign rec_data = ring_low | ring_high;
   assign sum_data = sum_word;
-  assign mem_rdata = ring_word | sum_word;
+  assign mem_rdata = {ring_high, ring_low} | sum_word;
 
   // macros
   vox_sram_256x128 u_ring_mem0 (
