@@ -1,0 +1,94 @@
+# Hjorring-VOX: synthesis and layout through placement, checks and simulation.
+# The tools behind each step are named in tools/tools.mk.
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+export FLOW_HOME ?= /opt/orfs/flow
+export FLOW_BUILD := build/flow
+PYTHON ?= python3
+OPENROAD ?= openroad
+
+RTL := rtl/vox_pkg.sv $(filter-out rtl/vox_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC := $(sort $(wildcard constraints/*.sdc))
+LAYOUT_COMMON := flow/settings.tcl flow/load.tcl $(SDC)
+
+.PHONY: all synth floorplan pdn place picture check-floorplan model sim FORCE
+all: place
+
+# A stage is redone only when the content of its inputs changes. Each stage
+# keeps the hashes of its inputs in inputs.sha256, which is rewritten only
+# when they differ, so its date moves only with the content.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Runs a stage into its log and shows the log's end on failure
+define run_stage
+	@echo "$(1): $(2)"
+	@start=$$SECONDS; $(2) > $(@D)/$(1).log 2>&1 || { tail -30 $(@D)/$(1).log; exit 1; }; \
+	    echo "$(1): $$((SECONDS - start)) s" | tee -a $(@D)/$(1).log
+endef
+
+# Synthesis
+SYNTH_DIR := $(FLOW_BUILD)/synth
+$(SYNTH_DIR)/inputs.sha256: $(RTL) constraints/vox_func.sdc constraints/vox_clocks.sdc constraints/vox_ports.sdc tools/synth.tcl tools/tools.mk FORCE
+	$(stamp)
+$(SYNTH_DIR)/vox_synth.v: $(SYNTH_DIR)/inputs.sha256
+	$(call run_stage,synth,$(SYNTH_RUN) $(SYNTH_DIR) constraints/vox_func.sdc $(RTL))
+synth: $(SYNTH_DIR)/vox_synth.v
+	@cat $(SYNTH_DIR)/units.rpt
+
+# Floorplan: outline, macros, pins, taps, scan flops
+FLOORPLAN_DIR := $(FLOW_BUILD)/floorplan
+$(FLOORPLAN_DIR)/inputs.sha256: $(SYNTH_DIR)/vox_synth.v $(LAYOUT_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl tools/tools.mk FORCE
+	$(stamp)
+$(FLOORPLAN_DIR)/vox.def: $(FLOORPLAN_DIR)/inputs.sha256
+	$(call run_stage,floorplan,$(PNR_RUN) flow/floorplan.tcl)
+floorplan: $(FLOORPLAN_DIR)/vox.def
+
+# Power grid
+PDN_DIR := $(FLOW_BUILD)/pdn
+$(PDN_DIR)/inputs.sha256: $(FLOORPLAN_DIR)/vox.def $(LAYOUT_COMMON) flow/pdn.tcl tools/tools.mk FORCE
+	$(stamp)
+$(PDN_DIR)/vox.def: $(PDN_DIR)/inputs.sha256
+	$(call run_stage,pdn,$(PNR_RUN) flow/pdn.tcl)
+pdn: $(PDN_DIR)/vox.def
+
+# Placement
+PLACE_DIR := $(FLOW_BUILD)/place
+$(PLACE_DIR)/inputs.sha256: $(PDN_DIR)/vox.def $(LAYOUT_COMMON) flow/place.tcl tools/tools.mk FORCE
+	$(stamp)
+$(PLACE_DIR)/vox.def: $(PLACE_DIR)/inputs.sha256
+	$(call run_stage,place,$(PNR_RUN) flow/place.tcl)
+	@cat $(PLACE_DIR)/summary.rpt
+place: $(PLACE_DIR)/vox.def doc/vox_placed.png
+
+# Picture of the placed layout
+doc/vox_placed.png: $(PLACE_DIR)/vox.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1 || { tail -20 $(PLACE_DIR)/picture.log; exit 1; }
+picture: doc/vox_placed.png
+
+# The placed design and the flow's settings against the floorplan targets
+check-floorplan: $(PLACE_DIR)/vox.def
+	$(PYTHON) scripts/check_floorplan.py --def $(PLACE_DIR)/vox.def --settings flow/settings.tcl
+
+# Reference model cases
+model:
+	$(PYTHON) model/gen_cases.py
+
+# Testbench runs, one per entry of the bench's plusargs in design.json
+sim:
+	@test -f design.json || { echo "sim: design.json is missing"; exit 1; }
+	@files=$$($(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))'); \
+	top=$$($(PYTHON) -c 'import json; print(json.load(open("design.json"))["bench"]["top"])'); \
+	period=$$($(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])'); \
+	$(PYTHON) -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]' | \
+	while read -r plusargs; do \
+	    echo "sim: $$plusargs"; \
+	    $(SIM_RUN) $$top $$files $$plusargs +period_ns=$$period || exit 1; \
+	done

@@ -1,0 +1,43 @@
+# Placement: timing-driven global placement, port buffers, repair at the slow
+# corner, detailed placement
+source flow/load.tcl
+set build $::env(FLOW_BUILD)
+
+read_db $build/pdn/vox.odb
+read_sdc constraints/vox_func.sdc
+source $platform/setRC.tcl
+dict for {layer resistance} $upper_layer_rc {
+    set_layer_rc -layer $layer -resistance $resistance
+}
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_thread_count $threads
+
+# The platform's clock wire value is that of the lower layers; the tree will
+# run on M5.
+set_wire_rc -clock -layer M5
+
+global_placement -timing_driven -density $place_density
+
+estimate_parasitics -placement
+buffer_ports
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+check_placement
+
+file mkdir $build/place
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -digits 1 > $build/place/setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 3 -digits 1 > $build/place/hold.rpt
+set summary [open $build/place/summary.rpt w]
+foreach clock {clk axi_clk} {
+    set paths [find_timing_paths -path_delay max -group_path_count 1 -path_group $clock]
+    puts $summary [format "%s worst setup slack %.1f ps" $clock [get_property [lindex $paths 0] slack]]
+}
+puts $summary [format "total negative slack %.1f ps" [total_negative_slack -max]]
+close $summary
+report_design_area > $build/place/area.rpt
+
+write_db $build/place/vox.odb
+write_def $build/place/vox.def
