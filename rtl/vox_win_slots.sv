@@ -64,6 +64,7 @@ module vox_win_slots (
   logic            flush_pending;
   logic            req_active;
   logic            req_opening;
+  logic            req_opened;
   logic [9:0]      req_sector;
   logic [11:0]     req_column;
   logic [3:0][1:0] order;
@@ -76,6 +77,7 @@ module vox_win_slots (
   logic [1:0]      match_slot;
   logic [1:0]      oldest_filling;
   logic [1:0]      oldest_passed;
+  logic [1:0]      newest_slot;
   logic            two_filling;
   logic            late;
   logic [9:0]      target;
@@ -141,6 +143,7 @@ module vox_win_slots (
 
   assign oldest_filling = oldest(filling, open_ptr);
   assign oldest_passed = oldest(passed, open_ptr);
+  assign newest_slot = open_ptr - 2'd1;
   assign two_filling = (filling[0] & (filling[1] | filling[2] | filling[3]))
                      | (filling[1] & (filling[2] | filling[3]))
                      | (filling[2] & filling[3]);
@@ -172,6 +175,11 @@ module vox_win_slots (
       end else if (late) begin
         action_answer = 1'b1;
         answer_late = 1'b1;
+      end else if (req_opened && filling[newest_slot] && newest != req_sector) begin
+        // a sector in between closes as soon as it has opened
+        action_close = 1'b1;
+        close_slot = newest_slot;
+        opening_step = 1'b1;
       end else if (two_filling || filling[open_ptr]) begin
         // the slot next in turn must not stay filling, or the opening would
         // wait for it for ever
@@ -288,6 +296,7 @@ module vox_win_slots (
     if (!rst_n || dp_clear) begin
       req_active <= 1'b0;
       req_opening <= 1'b0;
+      req_opened <= 1'b0;
       req_sector <= '0;
       req_column <= '0;
       flush_pending <= 1'b0;
@@ -306,7 +315,13 @@ module vox_win_slots (
       end else if (opening_step) begin
         req_opening <= 1'b1;
       end
-      if (flush) begin
+      if (action_answer) begin
+        req_opened <= 1'b0;
+      end else if (action_open) begin
+        req_opened <= 1'b1;
+      end
+      // a rise of the enable closes the filling sectors as a flush does
+      if (flush || enable_rise) begin
         flush_pending <= 1'b1;
       end else if (flush_done) begin
         flush_pending <= 1'b0;
