@@ -154,7 +154,8 @@ raw column c. The window then acts in this order:
    Every sector in between opens and closes empty, so each revolution passes
    every sector, sector 0 and sector 1,023 included. A sector in between
    closes as soon as it has opened, before the next one opens. A third filling
-   sector forces the oldest to close first. An opening waits for an EMPTY slot, with
+   sector forces the oldest to close first, and so does a filling sector in
+   the slot next in turn. An opening waits for an EMPTY slot, with
    ``pt_ready`` low meanwhile.
 
 After ``rst_n``, after BIST and after ``CTRL.ENABLE`` rises, no sector has
@@ -175,16 +176,24 @@ an odd last record is written at close with zeros in bits 127:64.
 
 Each bin-sum word holds, for one bin, the signed 32-bit sums of x, y and z (the
 record fields, sign-extended) in bits 31:0, 63:32 and 95:64, and the count in
-bits 127:96. A 256-bit occupancy bitmap per slot marks bins already written,
-so the first point of a bin writes its own values with count 1 and later ones
-read, add and write back. Points enter the bin-sum pipeline in a fixed
+bits 127:96. A 256-bit occupancy bitmap marks bins already written, so the
+first point of a bin writes its own values with count 1 and later ones read,
+add and write back. There are two bitmaps, as there are two pair registers:
+a sector takes one when it opens and frees it when it has closed, and an
+opening also waits for a free one. Points enter the bin-sum pipeline in a fixed
 three-cycle slot: the read is issued in phase 0, the read data is registered,
 the add and its bypass sit in one cycle, and the sum goes through a write
 register to the macro at read + 4, which is phase 1 of the next slot. A
 one-deep bypass from the write register covers back-to-back points in one bin.
 
-A slot closes only after its pair register and its bin-sum pipeline are empty.
-Closed slots go to the encoder in the order in which they closed.
+Binning may ask for the next point's sector before it sends the previous
+point's write, so a sector can close while one of its points is still on its
+way. Binning therefore sends each point write at most 15 cycles after the
+cycle in which its request was answered, and a closing slot takes point
+writes until 15 cycles after its last answer. Only then is its lone even
+record written, and the slot closes once its pair register and its bin-sum
+pipeline are empty. Closed slots go to the encoder in the order in which they
+closed.
 
 Encoder
 -------
@@ -281,7 +290,8 @@ macro at the end of t, and the data leaves the wrapper's register in t + 2.
        ``sreq_slot[1:0]``, ``sreq_bank`` in the cycle of ready.
        Point write ``pw_valid``, ``pw_slot[1:0]``, ``pw_record[63:0]``; back
        ``pw_full`` (the slot held 1,024 points, the point is dropped) in the
-       same cycle. At most one ``pw_valid`` every three cycles.
+       same cycle. At most one ``pw_valid`` every three cycles, and each at
+       most 15 cycles after its request's ``sreq_ready``.
    * - win to enc
      - ``sec_valid``, ``sec_slot[1:0]``, ``sec_sector[9:0]``, ``sec_bank``,
        ``sec_count[10:0]``; back ``sec_done`` (slot freed). Reads:
