@@ -67,6 +67,8 @@ module vox_win_slots (
   logic            req_opened;
   logic [9:0]      req_sector;
   logic [11:0]     req_column;
+  logic [9:0]      current_sector;
+  logic [11:0]     current_column;
   logic [3:0][1:0] order;
   logic [2:0]      order_wr;
   logic [2:0]      order_rd;
@@ -120,8 +122,8 @@ module vox_win_slots (
       end
       sector_end = {sector[k], 2'b00} + 12'd4 + 12'(lag);
       filling[k] = state[k] == FILLING;
-      passed[k] = filling[k] & ((req_column - sector_end) < 12'd2048);
-      match[k] = filling[k] & (sector[k] == req_sector);
+      passed[k] = filling[k] & ((current_column - sector_end) < 12'd2048);
+      match[k] = filling[k] & (sector[k] == current_sector);
       slot_sealed[k] = (state[k] == DRAINING) & (answer_age[k] == GRACE);
       slot_taking[k] = filling[k] | ((state[k] == DRAINING) & (answer_age[k] != GRACE));
       drained[k] = slot_sealed[k] & ~slot_busy[k];
@@ -147,7 +149,12 @@ module vox_win_slots (
   assign two_filling = (filling[0] & (filling[1] | filling[2] | filling[3]))
                      | (filling[1] & (filling[2] | filling[3]))
                      | (filling[2] & filling[3]);
-  assign late = has_history & ((newest - req_sector) < 10'd512);
+  // A new request is answered in its first cycle when it needs no close or
+  // opening. Otherwise it waits in the request register for the actions.
+  assign current_sector = req_active ? req_sector : sreq_sector;
+  assign current_column = req_active ? req_column : sreq_column;
+
+  assign late = has_history & ((newest - current_sector) < 10'd512);
   assign target = has_history ? newest + 10'd1 : req_sector;
 
   // one action per cycle
@@ -165,29 +172,31 @@ module vox_win_slots (
       end else begin
         flush_done = 1'b1;
       end
-    end else if (req_active) begin
+    end else if (req_active || sreq_valid) begin
       // the close test runs once a request, before its first opening
       if (|passed && !req_opening) begin
-        action_close = 1'b1;
+        action_close = req_active;
         close_slot = oldest_passed;
       end else if (|match) begin
         action_answer = 1'b1;
       end else if (late) begin
         action_answer = 1'b1;
         answer_late = 1'b1;
-      end else if (req_opened && filling[newest_slot] && newest != req_sector) begin
-        // a sector in between closes as soon as it has opened
-        action_close = 1'b1;
-        close_slot = newest_slot;
-        opening_step = 1'b1;
-      end else if (two_filling || filling[open_ptr]) begin
-        // the slot next in turn must not stay filling, or the opening would
-        // wait for it for ever
-        action_close = 1'b1;
-        opening_step = 1'b1;
-      end else if (state[open_ptr] == EMPTY && !(&lane_used)) begin
-        action_open = 1'b1;
-        opening_step = 1'b1;
+      end else if (req_active) begin
+        if (req_opened && filling[newest_slot] && newest != req_sector) begin
+          // a sector in between closes as soon as it has opened
+          action_close = 1'b1;
+          close_slot = newest_slot;
+          opening_step = 1'b1;
+        end else if (two_filling || filling[open_ptr]) begin
+          // the slot next in turn must not stay filling, or the opening
+          // would wait for it for ever
+          action_close = 1'b1;
+          opening_step = 1'b1;
+        end else if (state[open_ptr] == EMPTY && !(&lane_used)) begin
+          action_open = 1'b1;
+          opening_step = 1'b1;
+        end
       end
     end
   end
