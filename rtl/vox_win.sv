@@ -60,7 +60,8 @@ module vox_win
   output logic [11:0]     bist_fail
 );
 
-  // Clock gates are inferred by synthesis and take the scan enable there.
+  // Synthesis infers the clock gates, and scan insertion ties their test
+  // enables to the scan enable.
   logic unused_test_en;
   assign unused_test_en = test_en;
 

@@ -1,8 +1,8 @@
 // Slot manager of the sector window. It answers the sector requests of
 // binning, opens and closes sectors in the four slots in turn, and hands
-// closed slots to the encoder in the order in which they closed. Each call
-// takes one action per cycle (a close, an opening or an answer), so a column
-// jump walks the sectors in between at about two cycles each.
+// closed slots to the encoder in the order in which they closed. It takes one
+// action a cycle (a close, an opening or an answer), so a column jump walks
+// the sectors in between at about two cycles each, plus the encoder's time.
 module vox_win_slots (
   input  logic            clk,
   input  logic            rst_n,
@@ -149,6 +149,7 @@ module vox_win_slots (
   assign two_filling = (filling[0] & (filling[1] | filling[2] | filling[3]))
                      | (filling[1] & (filling[2] | filling[3]))
                      | (filling[2] & filling[3]);
+
   // A new request is answered in its first cycle when it needs no close or
   // opening. Otherwise it waits in the request register for the actions.
   assign current_sector = req_active ? req_sector : sreq_sector;
