@@ -5,6 +5,9 @@ set build $::env(FLOW_BUILD)
 read_verilog $build/synth/vox_synth.v
 link_design vox
 read_sdc constraints/vox_func.sdc
+if {![check_setup -unconstrained_endpoints]} {
+    error "the constraints leave endpoints unconstrained"
+}
 source $platform/setRC.tcl
 set_dont_use $dont_use
 

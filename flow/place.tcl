@@ -5,6 +5,9 @@ set build $::env(FLOW_BUILD)
 
 read_db $build/pdn/vox.odb
 read_sdc constraints/vox_func.sdc
+if {![check_setup -unconstrained_endpoints]} {
+    error "the constraints leave endpoints unconstrained"
+}
 source $platform/setRC.tcl
 dict for {layer resistance} $upper_layer_rc {
     set_layer_rc -layer $layer -resistance $resistance
@@ -36,6 +39,7 @@ foreach clock {clk axi_clk} {
     puts $summary [format "%s worst setup slack %.1f ps" $clock [get_property [lindex $paths 0] slack]]
 }
 puts $summary [format "total negative slack %.1f ps" [total_negative_slack -max]]
+puts $summary [format "worst hold slack at the fast corner %.1f ps, before the clock tree" [worst_slack -min -corner fast]]
 close $summary
 report_design_area > $build/place/area.rpt
 
