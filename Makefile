@@ -82,13 +82,16 @@ model:
 	$(PYTHON) model/gen_cases.py
 
 # Testbench runs, one per entry of the bench's plusargs in design.json
+DESIGN_JSON ?= design.json
+SIM_MODELS ?= $(sort $(wildcard tb/models/*.sv))
+design_field = $(PYTHON) -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print($(1))'
 sim:
-	@test -f design.json || { echo "sim: design.json is missing"; exit 1; }
-	@files=$$($(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))'); \
-	top=$$($(PYTHON) -c 'import json; print(json.load(open("design.json"))["bench"]["top"])'); \
-	period=$$($(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])'); \
-	$(PYTHON) -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]' | \
+	@test -f $(DESIGN_JSON) || { echo "sim: $(DESIGN_JSON) is missing"; exit 1; }
+	@files=$$($(call design_field," ".join(d["files"] + d["bench"]["files"]))); \
+	top=$$($(call design_field,d["bench"]["top"])); \
+	period=$$($(call design_field,d["clocks"][0]["period_ns"])); \
+	$(call design_field,"\n".join(d["bench"]["plusargs"])) | \
 	while read -r plusargs; do \
 	    echo "sim: $$plusargs"; \
-	    $(SIM_RUN) $$top $$files $$plusargs +period_ns=$$period || exit 1; \
+	    $(SIM_RUN) $$top $(SIM_MODELS) $$files $$plusargs +period_ns=$$period || exit 1; \
 	done
