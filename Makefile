@@ -83,7 +83,8 @@ model:
 
 # Testbench runs, one per entry of the bench's plusargs in design.json
 DESIGN_JSON ?= design.json
-SIM_MODELS ?= $(sort $(wildcard tb/models/*.sv))
+# packages first
+SIM_MODELS ?= $(shell grep -l '^package' tb/models/*.sv) $(shell grep -L '^package' tb/models/*.sv)
 design_field = $(PYTHON) -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print($(1))'
 sim:
 	@test -f $(DESIGN_JSON) || { echo "sim: $(DESIGN_JSON) is missing"; exit 1; }
