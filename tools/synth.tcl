@@ -35,6 +35,13 @@ set_keep_registers
 
 set_clock_gating -cells ICGx1_ASAP7_75t_R
 
+# The resets reach each register through one gate at its data pin. Mixed into
+# the logic cones, the reset's 500 ps port budget lands deep in long paths such
+# as the register read mux. The gates also clear unknown values in a
+# four-state simulation of the netlist.
+set_reset_inputs {rst_n axi_rst_n}
+set_reset_gates
+
 # One module a unit, so the netlist's names tell where each cell belongs
 set units {vox_axi vox_regs vox_bin vox_win vox_enc vox_scat vox_mbist}
 set_keep_hierarchy $units
