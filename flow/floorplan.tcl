@@ -44,6 +44,9 @@ set taps_area 0.0
 for {set pass 1} {$pass <= 2} {incr pass} {
     set core_area [expr {($cell_area + $macro_area + $taps_area) / ($core_utilization / 100.0)}]
     set rows [expr {int(round(sqrt($core_area * $core_aspect) / $row_height / 2.0)) * 2}]
+    if {$frozen_rows > 0} {
+        set rows $frozen_rows
+    }
     set core_height [expr {$rows * $row_height}]
     set core_width [expr {$core_height / $core_aspect}]
     set core_lx $core_margin
