@@ -29,6 +29,12 @@ repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement
 
+# Supplies of the cells that placement added
+global_connect
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+
 file mkdir $build/place
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 5 -digits 1 > $build/place/setup.rpt
