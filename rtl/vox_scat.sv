@@ -56,52 +56,38 @@ module vox_scat
     S_FINISH
   } state_t;
 
-  logic      clear;
-  state_t    state;
+  logic       clear;
+  state_t     state;
   logic [3:0] step;
-  logic      walk_started;
-  logic [7:0] bin;
-  logic      last_sector;
-  logic      sent_any;
-  logic      found;
+  logic       last_sector;
+  logic       sent_any;
+  logic       found;
   logic [7:0] found_bin;
-  logic      emit;
-  logic      h_valid;
-  logic      h_push;
-  logic      out_space;
-  logic      out_empty;
-  logic      finish_done;
+  logic       emit;
+  logic       h_valid;
+  logic       h_push;
+  logic       out_space;
+  logic       out_empty;
+  logic       finish_done;
   logic [3:0] cell_in;
   logic [1:0] current_cell;
   logic [2:0] group;
-  logic      cell_next_any;
+  logic       cell_next_any;
   logic [1:0] cell_next;
-  logic      cell_first_any;
+  logic       cell_first_any;
   logic [1:0] cell_first;
 
   assign clear = !rst_n || dp_clear;
 
-  // next occupied bin above the current one
-  logic [255:0] find_bits;
-  logic [15:0]  group_any;
-  logic [3:0]   group_index;
-  logic [15:0]  group_bits;
-  logic [3:0]   bit_index;
+  // next occupied bin, scanning one group of 16 bins a cycle from the bin
+  // after the last one found
+  logic [8:0]  next_position;
+  logic [15:0] group_bits;
+  logic [3:0]  bit_index;
+
+  assign group_bits = scat_bitmap[16 * next_position[7:4] +: 16] & (16'hFFFF << next_position[3:0]);
 
   always_comb begin
-    for (int i = 0; i < 256; i++) begin
-      find_bits[i] = scat_bitmap[i] && (!walk_started || 8'(i) > bin);
-    end
-    for (int g = 0; g < 16; g++) begin
-      group_any[g] = |find_bits[16 * g +: 16];
-    end
-    group_index = 4'd0;
-    for (int g = 15; g >= 0; g--) begin
-      if (group_any[g]) begin
-        group_index = 4'(g);
-      end
-    end
-    group_bits = find_bits[16 * group_index +: 16];
     bit_index = 4'd0;
     for (int b = 15; b >= 0; b--) begin
       if (group_bits[b]) begin
@@ -110,8 +96,8 @@ module vox_scat
     end
   end
 
-  assign found = |group_any;
-  assign found_bin = {group_index, bit_index};
+  assign found = |group_bits;
+  assign found_bin = {next_position[7:4], bit_index};
 
   // cells of the current bin in beat order
   always_comb begin
@@ -144,8 +130,7 @@ module vox_scat
     if (clear) begin
       state <= S_IDLE;
       step <= 4'd0;
-      walk_started <= 1'b0;
-      bin <= 8'd0;
+      next_position <= 9'd0;
       last_sector <= 1'b0;
       sent_any <= 1'b0;
       current_cell <= 2'd0;
@@ -162,7 +147,7 @@ module vox_scat
         S_IDLE: begin
           if (scat_start) begin
             state <= S_FIND;
-            walk_started <= 1'b0;
+            next_position <= 9'd0;
             last_sector <= scat_sector == 10'd1023;
             sent_any <= 1'b0;
             busy <= 1'b1;
@@ -170,15 +155,16 @@ module vox_scat
           end
         end
         S_FIND: begin
-          if (found) begin
+          if (next_position[8]) begin
+            state <= S_FINISH;
+          end else if (found) begin
             state <= S_GEOMETRY;
             step <= 4'd1;
-            walk_started <= 1'b1;
-            bin <= found_bin;
+            next_position <= 9'(found_bin) + 9'd1;
             pool_rd <= 1'b1;
             pool_bin <= found_bin;
           end else begin
-            state <= S_FINISH;
+            next_position <= {next_position[8:4] + 5'd1, 4'd0};
           end
         end
         S_GEOMETRY: begin
@@ -259,9 +245,7 @@ module vox_scat
   logic [7:0]         ax;
   logic [7:0]         ay;
   logic [8:0]         wx0;
-  logic [8:0]         wx1;
   logic [8:0]         wy0;
-  logic [8:0]         wy1;
   logic [1:0]         col_in;
   logic [1:0]         row_in;
   logic [1:0][8:0]    cell_col;
@@ -270,7 +254,7 @@ module vox_scat
   logic               geometry;
 
   assign bank = bank_settings[scat_bank_in];
-  assign ring = bin[7:2];
+  assign ring = pool_bin[7:2];
   assign edge_index = (step == 4'd1) ? ring : ring - 6'd1;
   assign edge_value = bank.ring_edge[edge_index];
   assign geometry = state == S_GEOMETRY;
@@ -309,15 +293,15 @@ module vox_scat
       end
       4'd12: begin
         mul_a = {9'd0, wy0};
-        mul_b = {7'd0, wx1};
+        mul_b = {8'd0, ax};
       end
       4'd13: begin
-        mul_a = {9'd0, wy1};
+        mul_a = {10'd0, ay};
         mul_b = {7'd0, wx0};
       end
       default: begin
-        mul_a = {9'd0, wy1};
-        mul_b = {7'd0, wx1};
+        mul_a = {10'd0, ay};
+        mul_b = {8'd0, ax};
       end
     endcase
   end
@@ -385,8 +369,6 @@ module vox_scat
     if (geometry && step == 4'd9) begin
       row0 <= product[33:16];
       ay <= product[15:8];
-      wx0 <= 9'd256 - 9'(ax);
-      wx1 <= 9'(ax);
       col_in[0] <= col0[17:9] == 9'd0;
       col_in[1] <= col0 == -18'sd1 || (col0[17:9] == 9'd0 && col0[8:0] != 9'h1FF);
       cell_col[0] <= col0[8:0];
@@ -396,14 +378,16 @@ module vox_scat
 
   always_ff @(posedge clk) begin
     if (geometry && step == 4'd10) begin
-      wy0 <= 9'd256 - 9'(ay);
-      wy1 <= 9'(ay);
       row_in[0] <= row0[17:9] == 9'd0;
       row_in[1] <= row0 == -18'sd1 || (row0[17:9] == 9'd0 && row0[8:0] != 9'h1FF);
       cell_row[0] <= row0[8:0];
       cell_row[1] <= row0[8:0] + 9'd1;
     end
   end
+
+  // wx1 and wy1 are ax and ay
+  assign wx0 = 9'd256 - 9'(ax);
+  assign wy0 = 9'd256 - 9'(ay);
 
   assign cell_in = {row_in[1] && col_in[1], row_in[1] && col_in[0], row_in[0] && col_in[1], row_in[0] && col_in[0]};
 
@@ -414,24 +398,24 @@ module vox_scat
     end
   end
 
-  // pool word of the bin, read at step 1 and here at step 4
-  logic [511:0] pool_word;
-
-  always_ff @(posedge clk) begin
-    if (geometry && step == 4'd4) begin
-      pool_word <= pool_data;
-    end
-  end
-
   // beat: weight times eight features
   logic [8:0]   beat_weight;
   logic [63:0]  beat_features;
   logic [127:0] beat_data;
   logic [127:0] h_data;
-  logic [23:0]  h_tag;
+  logic [20:0]  h_tag;
 
-  assign beat_weight = weight[current_cell];
-  assign beat_features = pool_word[64 * group +: 64];
+  // weight of the current cell, loaded as the cell starts
+  always_ff @(posedge clk) begin
+    if (geometry && step == 4'd15) begin
+      beat_weight <= (cell_first == 2'd3) ? product[16:8] : weight[cell_first];
+    end else if (emit && group == 3'd7) begin
+      beat_weight <= weight[cell_next];
+    end
+  end
+  // The pool word of the bin arrives at step 4 and holds until the next bin's
+  // read, because nothing else reads the pool while scatter is busy.
+  assign beat_features = pool_data[64 * group +: 64];
 
   always_comb begin
     for (int j = 0; j < 8; j++) begin
@@ -454,7 +438,7 @@ module vox_scat
   always_ff @(posedge clk) begin
     if (emit) begin
       h_data <= beat_data;
-      h_tag <= {cell_row[current_cell[1]], cell_col[current_cell[0]], group, 3'd0};
+      h_tag <= {cell_row[current_cell[1]], cell_col[current_cell[0]], group};
     end else if (state == S_FINISH && last_sector && !h_valid && !sent_any) begin
       h_data <= '0;
       h_tag <= '0;

@@ -9,7 +9,7 @@ module vox_scat_out (
 
   input  logic         push,
   input  logic [127:0] push_data,
-  input  logic [23:0]  push_tag,
+  input  logic [20:0]  push_tag,
   input  logic         push_last,
   output logic         space,
   output logic         empty,
@@ -22,7 +22,8 @@ module vox_scat_out (
 );
 
   logic [1:0][127:0] skid_data;
-  logic [1:0][23:0]  skid_tag;
+  logic [1:0][20:0]  skid_tag;
+  logic [20:0]       out_tag;
   logic [1:0]        skid_last;
   logic [1:0]        count;
   logic              write_index;
@@ -84,11 +85,14 @@ module vox_scat_out (
   always_ff @(posedge clk) begin
     if (clear) begin
       bev_data <= '0;
-      bev_tag <= '0;
+      out_tag <= '0;
     end else if (pop) begin
       bev_data <= skid_data[read_index];
-      bev_tag <= skid_tag[read_index];
+      out_tag <= skid_tag[read_index];
     end
   end
+
+  // the first channel of a beat is a multiple of 8
+  assign bev_tag = {out_tag, 3'd0};
 
 endmodule
