@@ -302,7 +302,9 @@ macro at the end of t, and the data leaves the wrapper's register in t + 2.
      - ``scat_start``, ``scat_sector[9:0]``, ``scat_bank``,
        ``scat_bitmap[255:0]`` (held until ``scat_done``); back ``scat_done``.
        Pool reads: ``pool_rd``, ``pool_bin[7:0]`` give ``pool_data[511:0]``
-       (macro m in bits 128m+127:128m) three cycles later.
+       (macro m in bits 128m+127:128m) three cycles later. The word then
+       holds until the next pool read, because scatter reads it once a bin
+       and uses it for every beat of the bin.
    * - mbist to all
      - ``bist_drain``, ``dp_clear`` (one cycle, clears win, enc, scat and the
        bin pipeline), the wrappers' BIST port, ``bist_sel`` from one
