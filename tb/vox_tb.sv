@@ -207,6 +207,7 @@ module vox_tb;
   // errors and random numbers
   int errors;
   int notes;
+  bit verbose;
   longint unsigned seed_main;
   longint unsigned seed_npu;
 
@@ -265,6 +266,7 @@ module vox_tb;
   longint       first_beat_edge;
   longint       last_beat_edge;
   longint       flush_done_cycle;
+  longint       first_drain_cycle;
 
   // what the bench knows of the design's state
   bit     enable_may_be_set;
@@ -335,6 +337,7 @@ module vox_tb;
     first_beat_edge = -1;
     last_beat_edge = -1;
     flush_done_cycle = -1;
+    first_drain_cycle = -1;
     $display("case %s: %0d operations, %0d points, %0d beats", name, ops_total,
              count_points(), beats_total);
   endtask
@@ -764,10 +767,19 @@ module vox_tb;
     end
   endtask
 
+  // FLUSH acts on the window at once, so the points still in binning must
+  // reach it first, as for a write with the sync bit
   task automatic op_drain();
     int resp;
     int quiet;
     int waited;
+    if (first_drain_cycle < 0) begin
+      first_drain_cycle = cycle;
+    end
+    wait_status(17);
+    if (abort) begin
+      return;
+    end
     axi_write(REG_FLUSH, 32'h1, resp);
     if (abort) begin
       return;
@@ -775,7 +787,9 @@ module vox_tb;
     if (resp != OKAY) begin
       fail($sformatf("case %s, operation %0d: FLUSH answered %0d", case_name, op_index, resp));
     end
-    flush_done_cycle = cycle;
+    if (flush_done_cycle < 0) begin
+      flush_done_cycle = cycle;
+    end
     wait_status(16);
     if (abort) begin
       return;
@@ -846,6 +860,9 @@ module vox_tb;
   endtask
 
   // port monitor on the clk side
+  logic   bist_done_before;
+  longint bist_done_fall_edge;
+  longint bist_done_rise_edge;
   logic         bev_waiting;
   logic [152:0] bev_word_held;
   logic         bev_valid_before;
@@ -885,6 +902,13 @@ module vox_tb;
   endtask
 
   task automatic check_clk_ports();
+    if (bist_done_before === 1'b1 && bist_done === 1'b0) begin
+      bist_done_fall_edge = cycle;
+    end
+    if (bist_done_before === 1'b0 && bist_done === 1'b1) begin
+      bist_done_rise_edge = cycle;
+    end
+    bist_done_before = bist_done;
     if (!clk_reset_acted) begin
       return;
     end
@@ -943,6 +967,10 @@ module vox_tb;
                        case_name, beats_received, word[152], word[151:128], word[127:0],
                        beats[beats_received][152], beats[beats_received][151:128],
                        beats[beats_received][127:0]));
+      end
+      if (verbose) begin
+        $display("beat %0d cycle %0d: last %b tag 0x%06h data 0x%032h", beats_received, cycle + 1, word[152],
+                 word[151:128], word[127:0]);
       end
       beats_received++;
       last_beat_edge = cycle + 1;
@@ -1424,42 +1452,66 @@ module vox_tb;
   task automatic run_resets();
     longint start;
     longint length;
+    longint first_point;
+    longint first_beat;
+    longint drain_start;
     longint flush_done;
     longint last_beat;
-    int middle;
+    longint traffic;
+    longint encoding;
     watchdog_cycles = 1200000;
     start_up();
     bev_mode = BEV_ALWAYS;
 
-    // a clean replay gives the timing of the short case
+    // a clean replay gives the timing of the short case, which repeats
+    // exactly from the same state with bev_ready high and no response delay
     start = cycle;
     play("short");
     length = cycle - start;
+    first_point = first_point_edge - start;
+    first_beat = first_beat_edge - start;
+    drain_start = first_drain_cycle - start;
     flush_done = flush_done_cycle - start;
     last_beat = last_beat_edge - start;
-    $display("short case: %0d cycles, first beat %0d, FLUSH done %0d, last beat %0d", length,
-             first_beat_edge - start, flush_done, last_beat);
+    $display("short case: %0d cycles, first point %0d, first beat %0d, DRAIN %0d, FLUSH done %0d, last beat %0d",
+             length, first_point, first_beat, drain_start, flush_done, last_beat);
+
+    // points and beats both flow there, where possible
+    if (first_beat < drain_start) begin
+      traffic = (first_beat + drain_start) / 2;
+    end else begin
+      traffic = (first_point + drain_start) / 2;
+    end
+
+    // the last sector closes at FLUSH and is encoded before its beats
+    if (last_beat > flush_done) begin
+      encoding = flush_done + (last_beat - flush_done) / 4;
+    end else begin
+      encoding = first_beat - 100;
+    end
 
     // axi_rst_n alone in mid-traffic: the datapath goes on
     hold_rst_n(RST_MIN_CLK);
     clk_step();
     load_case("short");
-    middle = (first_point_op + last_point_op) / 2;
     abort = 1'b0;
+    start = cycle;
     fork
       replay();
       begin
-        while (op_index < middle) begin
+        while (cycle < start + traffic) begin
           clk_step();
         end
         hold_axi_rst_n(AXI_RST_MIN_AXI);
+        $display("axi_rst_n alone at cycle %0d of the short case, after %0d beats", cycle - start, beats_received);
       end
     join
     check_complete();
 
     // rst_n alone in mid-traffic
     hold_rst_n(RST_MIN_CLK);
-    replay_with_reset("short", KIND_CLK, middle, 0);
+    clk_step();
+    replay_with_reset("short", KIND_CLK, -1, cycle + traffic);
     play("short");
 
     // each reset in each phase of a window write and read
@@ -1478,6 +1530,7 @@ module vox_tb;
 
     // both resets at their minimum length from a random state
     hold_rst_n(RST_MIN_CLK);
+    clk_step();
     bev_mode = BEV_RANDOM;
     axi_random_delay = 1'b1;
     replay_with_reset("short", KIND_BOTH, -1, cycle + 1 + random32() % length);
@@ -1487,7 +1540,8 @@ module vox_tb;
 
     // rst_n while the last sector is being encoded
     hold_rst_n(RST_MIN_CLK);
-    replay_with_reset("short", KIND_CLK, -1, cycle + flush_done + (last_beat - flush_done) / 3);
+    clk_step();
+    replay_with_reset("short", KIND_CLK, -1, cycle + encoding);
     play("short");
   endtask
 
@@ -1508,18 +1562,20 @@ module vox_tb;
     bist_start = 1'b0;
   endtask
 
+  // the monitor keeps the edge of a rise that came before the call
   task automatic wait_bist_done(output longint cycles);
     int waited;
     waited = 0;
+    bist_done_edge = bist_done_rise_edge;
     while (bist_done !== 1'b1) begin
       clk_step();
+      bist_done_edge = cycle;
       if (++waited > BIST_TIMEOUT) begin
         fail("BIST did not finish");
         cycles = -1;
         return;
       end
     end
-    bist_done_edge = cycle;
     cycles = bist_done_edge - bist_start_edge;
   endtask
 
@@ -1621,9 +1677,23 @@ module vox_tb;
     check_bist_result('0, cycles, 2);
     reload_after_bist();
 
-    // clean run from BIST_CTRL: only the BIST status registers answer meanwhile
+    // clean runs from BIST_CTRL, where the fall of bist_done marks the start
+    // request: first with the bus quiet
     write_expect(REG_BIST_CTRL, 32'h1, OKAY);
-    bist_start_edge = cycle;
+    while (bist_done === 1'b1) begin
+      clk_step();
+    end
+    bist_start_edge = bist_done_fall_edge;
+    bist_after_start();
+    wait_bist_done(cycles);
+    check_bist_result('0, cycles, 2);
+
+    // then with accesses meanwhile, which only the BIST status registers answer
+    write_expect(REG_BIST_CTRL, 32'h1, OKAY);
+    while (bist_done === 1'b1) begin
+      clk_step();
+    end
+    bist_start_edge = bist_done_fall_edge;
     bist_after_start();
     read_expect(REG_CTRL, 32'h0, '1, SLVERR);
     write_expect(REG_CTRL, 32'h1, SLVERR);
@@ -1641,7 +1711,7 @@ module vox_tb;
       fail("BIST_STATUS never showed the run");
     end
     wait_bist_done(cycles);
-    check_bist_result('0, cycles, 40);
+    check_bist_result('0, cycles, 2);
 
     // one stuck bit in each macro in turn
     for (int m = 0; m < 20; m++) begin
@@ -1744,6 +1814,7 @@ module vox_tb;
     if (!$value$plusargs("test=%s", test)) begin
       test = "workload";
     end
+    verbose = $test$plusargs("verbose");
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
