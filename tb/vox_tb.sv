@@ -1152,10 +1152,16 @@ module vox_tb;
           clk_step();
         end
         hold_axi_rst_n(AXI_RST_MIN_AXI);
-        while (op_index < middle + (last_point_op - middle) / 2) begin
+        repeat (200) begin
           clk_step();
         end
-        hold_axi_rst_n(25);
+
+        // only while points flow, since a lost response would fail the replay
+        if (ops[op_index][63:60] == OP_POINT) begin
+          hold_axi_rst_n(25);
+        end else begin
+          fail("commit run: the second axi_rst_n found no point in flight");
+        end
       end
     join
     check_complete();

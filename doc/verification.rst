@@ -1,0 +1,334 @@
+Verification
+============
+
+The block is verified at its ports by one self-checking testbench,
+``vox_tb`` in ``tb/vox_tb.sv``. It replays operation lists that the reference
+model (``model/gen_cases.py`` with ``model/vox_model.py``) writes into
+``tests/cases/``, and compares every beat on the east port and every AXI
+response and read value with the model's. The testbench knows the design only
+through its ports and the specification. It never looks inside ``dut``, so
+the same runs serve the RTL, the synthesized netlist and the routed netlist.
+
+Each run is selected by a plusarg (``+test=NAME``), and the whole set runs in
+about 15 seconds in Verilator. A run ends with ``BENCH PASS`` or
+``BENCH FAIL``, and every failed check is reported with ``$error`` and the
+``clk`` cycle.
+
+Clocks and stimulus
+-------------------
+
+``clk`` runs at ``+period_ns`` (1.0 ns unless given). ``axi_clk`` toggles on
+every rising edge of ``clk``, so it runs at twice the period and rises on
+every second rising edge of ``clk``, as the SoC delivers it.
+
+Every input changes on a falling edge of ``clk``, and the outputs are sampled
+there too, so nothing races the design in RTL or in a netlist without delays.
+The AXI inputs change only on the falling edge just before a rising edge of
+``axi_clk``, and ``axi_rst_n`` on the other falling edge, so the master sees a
+reset of its own domain before the slave does and drops its valid and ready
+signals in time, as an interconnect that shares the reset would. An access
+whose response is lost this way is reported to the run as lost, not as an
+error.
+
+The NPU side drives ``bev_ready`` in one of four ways, chosen by the run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Pattern
+     - ``bev_ready``
+   * - always
+     - High in every cycle.
+   * - 1101
+     - The repeating pattern 1, 1, 0, 1.
+   * - random
+     - Stretches of 64 to 575 cycles, each in one of five styles: always
+       high, random, raised only while ``bev_valid`` is high, raised only one
+       cycle after ``bev_valid`` was seen and not taken (an NPU that waits
+       for valid), and rarely high.
+   * - hold
+     - Low, so the first beat waits on the port.
+
+The AXI master can delay ``bready`` and ``rready`` by zero to three
+``axi_clk`` cycles at random, which the traffic, axi and reset runs use.
+
+Case files
+----------
+
+A case is a folder ``tests/cases/NAME/`` with two files, both read with
+``$readmemh``. The generator writes a comment on the first line of each.
+
+``ops.hex`` holds one operation per line as 16 hex digits, with the opcode in
+bits 63:60:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - Opcode
+     - Name
+     - Fields and action
+   * - 0x1
+     - POINT
+     - ``pt_data`` in bits 47:0. Bits 59:48 give the idle cycles with
+       ``pt_valid`` low before the point is offered; with 0, ``pt_valid``
+       stays high from the previous point. The point is held until it is
+       taken.
+   * - 0x2
+     - WRITE
+     - Byte address in bits 47:32, data in bits 31:0. Bit 48 set: the
+       response must be SLVERR, else OKAY. Bit 49 set (sync): before the
+       write, ``BANK_STATUS`` is polled until bit 17 (input idle) is 1, so
+       every point offered earlier has reached the sector window.
+   * - 0x3
+     - READ
+     - Address in bits 47:32, expected data in bits 31:0. Bit 48 set: the
+       response must be SLVERR. Bit 49 set: the data is not compared. Bit 50
+       set: sync, as for WRITE.
+   * - 0x4
+     - DRAIN
+     - Sync as for WRITE, then a write of ``FLUSH``, then polls of
+       ``BANK_STATUS`` until bit 16 (datapath idle) is 1, then a wait until
+       no beat is offered.
+   * - 0x5
+     - WAIT
+     - Bits 31:0 give ``clk`` cycles to wait.
+   * - 0xF
+     - END
+     - Last operation. Every beat of the case must have been taken.
+
+DRAIN waits for input idle first because ``FLUSH`` acts on the sector window
+at once: a point still in the binning pipeline would otherwise find its
+sector closed and be counted in ``DROP_LATE``, while the model counts it where
+it belongs.
+
+``beats.hex`` holds the expected beats in order, one per line as 40 hex
+digits: ``bev_last`` in bit 152, ``bev_tag`` in bits 151:128 and
+``bev_data`` in bits 127:0, with bits 159:153 zero. A line of 40 ``f``
+marks the end.
+
+Every case starts with its full configuration (tables, bank 1 with its weight
+set, ``COMMIT`` and ``CTRL.ENABLE``) and ends as ``rst_n`` leaves the block:
+bank 0 active with weight set 0, nothing pending, ``CTRL.ENABLE`` clear and
+``BANK_STATUS`` = 0x00030104. So a case may follow another case, a reset or a
+BIST run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Case
+     - Contents
+   * - workload
+     - 13 consecutive full sectors (1,024 points each, beam lags 0 to 4) of a
+       road scene at full rate, then DRAIN and the drop and point counters.
+   * - traffic
+     - About 12 sectors of random traffic with random gaps and odd counts,
+       one sector with every point in one bin three cycles apart, one with
+       back-to-back points in equal and different bins, points dropped for
+       range, lateness and a full sector, and a jump over empty sectors.
+   * - commit
+     - A geometry and weight-set commit written in mid-stream that takes
+       effect at sector 0, writes to the busy bank and weight set that answer
+       SLVERR, and ``BANK_STATUS`` at quiet points.
+   * - wrap
+     - Two passes through sector 1,023, one with points there and one with
+       it empty, and a ``FLUSH`` in mid-stream followed by late points.
+   * - short
+     - Three sectors with few points, used again after every reset and BIST.
+   * - axi
+     - Every window in varied lane orders and read back, the indirect debug
+       port, and the SLVERR rules of the register map.
+
+Checks in every run
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Check
+     - Rule
+   * - Beats
+     - Every beat taken (``bev_valid`` and ``bev_ready`` high at a rising
+       edge) is counted once and compared with the next line of
+       ``beats.hex``, including ``bev_last``. At END the count must match.
+   * - Beat hold
+     - A beat offered and not taken must be offered again unchanged in the
+       next cycle, unless ``rst_n`` was sampled.
+   * - Unknown values
+     - After the first reset, ``pt_ready``, ``bev_valid``, ``bist_done``,
+       ``bist_fail``, ``scan_out`` and every AXI ready and valid must be 0 or
+       1, and a valid beat or response must carry no unknown bit.
+   * - ``rst_n``
+     - From the first edge that samples it, ``pt_ready``, ``bev_valid``,
+       ``bist_done`` and ``bist_fail`` are low.
+   * - ``pt_ready``
+     - Low in the two cycles after a taken point, and low whenever
+       ``CTRL.ENABLE`` is known to be clear (after ``rst_n``, after a write
+       of 0 to ``CTRL`` and from three cycles after a BIST start).
+   * - ``axi_rst_n``
+     - From the first edge that samples it, every AXI ready and valid is low.
+   * - AXI handshakes
+     - ``awready`` and ``wready`` rise together and only for a waiting
+       write, ``arready`` only for a waiting read. One access at a time: no
+       access is accepted while another awaits its response, and no response
+       comes without an accepted access. A response holds until it is taken.
+   * - Responses
+     - Each response and read value is compared with the case or with the
+       directed check that issued it. A timeout of 2,000 ``axi_clk`` cycles
+       on any handshake fails the run.
+   * - Watchdog
+     - Each run has a cycle limit, about three times its length.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Run
+     - NPU
+     - What it checks
+   * - ``workload``
+     - always
+     - The workload case with ``pt_valid`` held high. Prints
+       ``FIGURE cycles_per_point``: cycles from the first taken point to the
+       last beat, divided by the points. The specification's limit is 47.6.
+       This run also gives the activity for power.
+   * - ``traffic_1101``
+     - 1101
+     - The traffic case, with random response delays.
+   * - ``traffic_random``
+     - random
+     - The traffic case, with an NPU that sometimes waits for ``bev_valid``
+       before it raises ``bev_ready``.
+   * - ``axi``
+     - random
+     - The axi case, then directed checks: ``ID`` with address bits 1:0 set,
+       ``AXI_STATUS``; a write and a read waiting in the same cycle, where
+       the write must be taken first and the read must return the written
+       value; read-only counters unchanged by a write; reserved bits of
+       ``DBG_ADDR`` and ``CTRL`` read as 0; debug words beyond the depth and
+       width of the beam table; ``AXI_STATUS.CLK_RESET``, ``ID`` and SLVERR
+       for ``clk``-side registers during a long ``rst_n``; the busy rules and
+       ``BANK_STATUS`` after ``rst_n`` and a commit.
+   * - ``commit``
+     - 1101
+     - The commit case. Then ``rst_n``, and the short case with
+       ``axi_rst_n`` alone asserted twice while points flow (for 4 and 25
+       ``axi_clk`` cycles). Every beat must still match.
+   * - ``wrap``
+     - always
+     - The wrap case: ``bev_last`` once per revolution, on the zero beat
+       when sector 1,023 is empty.
+   * - ``resets``
+     - always, random
+     - See below.
+   * - ``bist``
+     - always, hold, 1101
+     - See below.
+
+The reset run starts with a clean replay of the short case, which gives the
+cycles at which its points, beats and ``FLUSH`` fall. The replay repeats
+exactly from the same state, so the later cuts land where intended:
+
+#. ``axi_rst_n`` alone at its minimum length while points flow. The replay
+   goes on and must match in full.
+#. ``rst_n`` alone while points flow. The beats taken before it must be a
+   prefix of the expected stream, and the short case is then replayed from
+   its start and must match in full.
+#. Each reset (``rst_n``, ``axi_rst_n``, both) at its minimum length, at
+   every ``clk`` cycle offset from 0 to 39 after the valid of a window write
+   (the top lane of a point azimuth table word) and of a window read. The
+   response must arrive: OKAY or SLVERR for ``rst_n``, OKAY or lost for
+   ``axi_rst_n``. An OKAY later than five cycles after ``rst_n`` fails. An
+   OKAY write must have taken effect, a SLVERR or lost one may have, and no
+   other word may change. An OKAY read must return the stored lane, a SLVERR
+   read 0. An access starts in the first cycle after each reset ends, and
+   alternates between ``ID`` and a window read; after ``rst_n`` the window
+   read may answer SLVERR while the AXI side still sees the reset, and the
+   run counts those. The short case follows and must match.
+#. Both resets at their minimum length at a random cycle of a replay with
+   random ``bev_ready`` and response delays, then the short case.
+#. ``rst_n`` a quarter of the way from ``FLUSH`` to the last beat, while the
+   last sector is being encoded, then the short case. Its pooled words stay
+   in the pool macros, so the next replay shows whether stale pool words are
+   read.
+
+The BIST run uses the fault selection in ``tb/models/vox_sram_fault.sv``,
+which the SRAM models read:
+
+#. A clean BIST from the ``bist_start`` pin with the datapath idle. Prints
+   ``FIGURE bist_cycles`` (the specification's limit is 8,000), counted from
+   the edge that samples the rising ``bist_start`` to the edge that raises
+   ``bist_done``. ``bist_fail``, ``BIST_STATUS``, ``BIST_FAIL``,
+   ``BIST_CYCLES`` (within two cycles of the count at the pins) and ``CTRL``
+   (cleared) are checked, then the short case is reloaded and must match.
+#. Two clean runs started by ``BIST_CTRL``, counted from the fall of
+   ``bist_done``: one with the bus quiet, and one with accesses meanwhile,
+   where ``CTRL`` and a window answer SLVERR and ``BIST_FAIL`` and
+   ``BIST_STATUS`` answer OKAY.
+#. For each of the 20 macros in turn, one read bit stuck at a random value:
+   ``BIST_FAIL`` must hold exactly that macro's bit, and ``bist_fail`` must
+   be high. Then a clean run clears them.
+#. A start while the first beat of the short case is held by ``bev_ready``
+   low. BIST must not finish while the beat waits, the beat must stay on the
+   port unchanged, and once taken no other beat may follow.
+#. A start in the middle of the short case's beats with ``bev_ready`` in the
+   1101 pattern. The beats taken must be a prefix of the stream, and no new
+   beat may be offered from two cycles after the start.
+#. A start at each ``clk`` cycle from 0 to 23 after the valid of a window
+   write. The write must answer OKAY or SLVERR, and once one offset answers
+   OKAY every later one must too.
+
+After each BIST in the middle of a case, bank 1 stays active with weight set
+1, so the reload runs the short case with the roles of banks 0 and 1, and of
+weight sets 0 and 1, exchanged in its addresses, ``WSET`` values and
+``BANK_STATUS`` bits. This is what software does after BIST, since the active
+bank and its weight set cannot be written. The roles are chosen by reading
+``BANK_STATUS``, which must show one of the two idle states.
+
+Figures
+-------
+
+The sign-off command reads the two figures from the runs and holds them to
+the specification's limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run
+     - Limit
+     - Measured
+   * - ``cycles_per_point``
+     - ``workload``
+     - 47.6
+     - 32.2
+   * - ``bist_cycles``
+     - ``bist``
+     - 8,000
+     - 2,566
+
+The workload needs fewer cycles than the sector budget because its sectors
+send about 830 beats each, not the 8,192 of a sector with every bin occupied,
+so the encoder (32 cycles a point) sets the rate.
+
+Running the testbench
+---------------------
+
+``design.json`` lists the RTL, the testbench files and the runs. The fault
+selection package comes first among the testbench files, because the SRAM
+models in ``tb/models/`` read it, and the models stand in the sign-off
+configuration as the macros' simulation models. For a run of our own, the
+kit cells that the RTL instantiates come from ``tb/models/kit_cells.sv``::
+
+    verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module vox_tb \
+        rtl/vox_pkg.sv rtl/*.sv tb/models/*.sv tb/vox_tb.sv
+    obj_dir/Vvox_tb +test=traffic_random +seed=1
+
+``+verbose`` prints every beat taken. With
+``+verilator+error+limit+1000`` a run goes on past its first error.
