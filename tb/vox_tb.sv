@@ -1111,7 +1111,7 @@ module vox_tb;
   // runs
   task automatic run_workload();
     real per_point;
-    watchdog_cycles = 1500000;
+    watchdog_cycles = 1200000;
     start_up();
     bev_mode = BEV_ALWAYS;
     play("workload");
@@ -1125,7 +1125,7 @@ module vox_tb;
   endtask
 
   task automatic run_traffic(input int mode);
-    watchdog_cycles = 800000;
+    watchdog_cycles = 400000;
     start_up();
     bev_mode = mode;
     axi_random_delay = 1'b1;
@@ -1134,7 +1134,7 @@ module vox_tb;
 
   task automatic run_commit();
     int middle;
-    watchdog_cycles = 600000;
+    watchdog_cycles = 450000;
     start_up();
     bev_mode = BEV_1101;
     play("commit");
@@ -1176,14 +1176,14 @@ module vox_tb;
   endtask
 
   task automatic run_wrap();
-    watchdog_cycles = 600000;
+    watchdog_cycles = 400000;
     start_up();
     bev_mode = BEV_ALWAYS;
     play("wrap");
   endtask
 
   task automatic run_axi();
-    watchdog_cycles = 400000;
+    watchdog_cycles = 200000;
     start_up();
     bev_mode = BEV_RANDOM;
     axi_random_delay = 1'b1;
