@@ -51,3 +51,4 @@ report_design_area > $build/place/area.rpt
 
 write_db $build/place/vox.odb
 write_def $build/place/vox.def
+write_verilog $build/place/vox.v
