@@ -77,6 +77,20 @@ picture: doc/vox_placed.png
 check-floorplan: $(PLACE_DIR)/vox.def
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACE_DIR)/vox.def --settings flow/settings.tcl
 
+# Equivalence of the placed netlist with the RTL, with scan_en held low and
+# the scan outputs left out. Anything short of a proof fails.
+include tools/lec.mk
+.PHONY: lec
+LEC_DIR ?= build/lec
+LEC_NETLIST ?= $(PLACE_DIR)/vox.v
+$(PLACE_DIR)/vox.v: $(PLACE_DIR)/vox.def
+	@test -f $@ || { echo "lec: placement wrote no netlist $@"; exit 1; }
+$(LEC_DIR)/lec.rpt: $(LEC_NETLIST) $(RTL) constraints/vox_func.sdc $(LEC_FILES)
+	@mkdir -p $(@D)
+	$(call run_stage,lec,$(LEC_RUN) $(LEC_DIR) $(LEC_NETLIST) constraints/vox_func.sdc $(RTL))
+lec: $(LEC_DIR)/lec.rpt
+	@cat $<
+
 # Reference model cases
 model:
 	$(PYTHON) model/gen_cases.py
