@@ -489,11 +489,12 @@ module vox_enc
   end
 
   for (genvar u = 0; u < UNITS; u++) begin : g_requant
-    vox_enc_requant u_requant (
+    vox_enc_requant #(
+      .HAS_ODD (2 * u + 1 < SLOTS)
+    ) u_requant (
       .clk       (clk),
+      .rst_n     (rst_n),
       .load_even (lane_token[7]),
-      .load_odd  (lane_token[8] && 2 * u + 1 < SLOTS),
-      .load_sum  (lane_token[8] || lane_token[9]),
       .acc_even  (acc[2*u]),
       .acc_odd   (acc[2*u+1 < SLOTS ? 2*u+1 : 2*u]),
       .mult      (requant_mult),
