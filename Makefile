@@ -110,3 +110,19 @@ sim:
 	    echo "sim: $$plusargs"; \
 	    $(SIM_RUN) $$top $(SIM_MODELS) $$files $$plusargs +period_ns=$$period || exit 1; \
 	done
+
+# The project's own checks of the specification's targets that sign-off
+# does not measure. Each takes its input as a variable.
+.PHONY: check-slvt check-utilization check-pins check-scan
+SLVT_NETLIST ?= $(PLACE_DIR)/vox.def
+UTILIZATION_DEF ?= $(PLACE_DIR)/vox.def
+PINS_DEF ?= $(PLACE_DIR)/vox.def
+SCAN_DEF ?= $(FLOW_BUILD)/scan/vox.def
+check-slvt:
+	$(PYTHON) scripts/check_slvt.py $(SLVT_NETLIST)
+check-utilization:
+	$(PYTHON) scripts/check_floorplan_part.py utilization --def $(UTILIZATION_DEF) --settings flow/settings.tcl
+check-pins:
+	$(PYTHON) scripts/check_floorplan_part.py pins --def $(PINS_DEF) --settings flow/settings.tcl
+check-scan:
+	$(PYTHON) scripts/check_scan.py $(SCAN_DEF)

@@ -1,0 +1,58 @@
+#!/usr/bin/env python3
+"""Runs one part of the floorplan check (utilization or pins) and prints its figures."""
+
+import argparse
+import sys
+from collections import Counter
+
+import check_floorplan as floorplan
+
+# Failures of the floorplan check that belong to each part
+PARTS = {
+    "utilization": ("utilization", "instances are not placed"),
+    "pins": ("pin ",),
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, epilog="Exit 1 on a failed check, 2 on an input that can't be read.")
+    parser.add_argument("part", choices=sorted(PARTS))
+    parser.add_argument("--def", dest="def_file", required=True, help="placed layout")
+    parser.add_argument("--settings", required=True, help="the layout settings (Tcl)")
+    args = parser.parse_args()
+
+    failures = []
+    notes = []
+    try:
+        settings = floorplan.read_settings(args.settings)
+        sizes = floorplan.lef_sizes(floorplan.kit_lefs(settings))
+        design = floorplan.read_def(args.def_file)
+        utilization = floorplan.check(design, settings, sizes, failures, notes)
+    except floorplan.Unreadable as error:
+        print(f"{args.part.upper()} CHECK UNREADABLE: {error}")
+        return 2
+
+    if args.part == "utilization":
+        print(f"{args.def_file}: standard cells, taps and macros over the core")
+        print(f"utilization {utilization:.2f}% (target {float(settings['core_utilization']):.1f}% "
+              f"+/- {floorplan.UTILIZATION_TOLERANCE}%)")
+    else:
+        pins = {name: pin for name, pin in design["pins"].items() if pin}
+        if not pins:
+            print("PINS CHECK UNREADABLE: no placed signal pins")
+            return 2
+        placed = Counter((floorplan.nearest_edge(x, y, design["die"]), layer) for layer, x, y in pins.values())
+        for edge in ("west", "east", "north", "south"):
+            layers = ", ".join(f"{count} on {layer}" for (side, layer), count in sorted(placed.items()) if side == edge)
+            print(f"{edge}: {layers or 'none'}")
+        print(f"{len(design['pins']) - len(pins)} pins not placed")
+
+    own = [failure for failure in failures if any(key in failure for key in PARTS[args.part])]
+    for failure in own:
+        print(f"FAIL {failure}")
+    print(f"{args.part.upper()} CHECK " + ("FAIL" if own else "PASS"))
+    return 1 if own else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
