@@ -126,3 +126,13 @@ check-pins:
 	$(PYTHON) scripts/check_floorplan_part.py pins --def $(PINS_DEF) --settings flow/settings.tcl
 check-scan:
 	$(PYTHON) scripts/check_scan.py $(SCAN_DEF)
+
+# Four-state reset check of the RTL: from an all-X start, no control output
+# is unknown once both resets have been held for their minimum length
+.PHONY: xcheck
+XCHECK_DIR := build/xcheck
+xcheck:
+	@mkdir -p $(XCHECK_DIR)
+	@$(SIM_RUN) vox_xcheck_tb $(SIM_MODELS) $(RTL) tb/vox_xcheck_tb.sv > $(XCHECK_DIR)/xcheck.log 2>&1; \
+	    status=$$?; tail -4 $(XCHECK_DIR)/xcheck.log; \
+	    test $$status -eq 0 && grep -q '^XCHECK PASS' $(XCHECK_DIR)/xcheck.log
