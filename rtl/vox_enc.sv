@@ -5,7 +5,7 @@
 // the lanes run the current one, so a batch costs 128 cycles. At the end of a
 // sector the pooled bitmap goes to scatter, which reads the pool words.
 module vox_enc
-  import vox_pkg::*;
+  import vox_pkg::settings_t, vox_pkg::bist_ctl_t, vox_pkg::MACRO_WGT, vox_pkg::MACRO_POOL0;
 #(
   parameter int ENC_LANES = 16
 ) (
@@ -117,7 +117,8 @@ module vox_enc
   logic [SLOTS-1:0][7:0]  gather_bin;
   logic [SLOTS-1:0]       gather_first;
   logic [SLOTS-1:0]       gather_valid;
-  settings_t         settings;
+  logic [7:0][7:0]   feat_mul;
+  logic [7:0][3:0]   feat_shift;
 
   // lanes
   logic         lane_run;
@@ -229,7 +230,8 @@ module vox_enc
   assign scat_sector = sector;
   assign scat_bank = bank;
   assign scat_bitmap = pooled;
-  assign settings = bank_settings[bank];
+  assign feat_mul = bank_settings[bank].feat_mul;
+  assign feat_shift = bank_settings[bank].feat_shift;
 
   // ------------------------------------------------------------------
   // fetch: record, then its bin sums, three cycles each
@@ -349,8 +351,8 @@ module vox_enc
     .take_record (div_record[55:0]),
     .take_sums   (div_sums),
     .take_recip  (recip),
-    .feat_mul    (settings.feat_mul),
-    .feat_shift  (settings.feat_shift),
+    .feat_mul    (feat_mul),
+    .feat_shift  (feat_shift),
     .batch_done  (batch_done),
     .busy        (feature_busy),
     .features    (next_features)
