@@ -14,5 +14,8 @@ PNR_RUN := $(PNR) -exit
 SIM := poppy
 SIM_RUN := $(SIM) sim --top
 
+# Netlist simulation with the kit's cell models, their specify blocks off
+SIM_GATE_RUN := $(SIM) sim -nospecify --top
+
 # Equivalence
 LEC := eqcheck
