@@ -136,3 +136,21 @@ xcheck:
 	@$(SIM_RUN) vox_xcheck_tb $(SIM_MODELS) $(RTL) tb/vox_xcheck_tb.sv > $(XCHECK_DIR)/xcheck.log 2>&1; \
 	    status=$$?; tail -4 $(XCHECK_DIR)/xcheck.log; \
 	    test $$status -eq 0 && grep -q '^XCHECK PASS' $(XCHECK_DIR)/xcheck.log
+
+# Scan shift through every chain of a stitched netlist, with the kit's cell
+# models and the SRAM models. The chains' lengths and inversions come from
+# their trace in the netlist.
+.PHONY: scan-sim
+SCAN_NETLIST ?= $(FLOW_BUILD)/final/vox.v
+SCAN_SIM_DIR := build/scan_sim
+KIT_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_MODELS := $(sort $(wildcard $(KIT_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v)) $(KIT_MODEL_DIR)/empty.v
+scan-sim:
+	@mkdir -p $(SCAN_SIM_DIR)
+	@rm -f $(SCAN_SIM_DIR)/chains.args $(SCAN_SIM_DIR)/kit_vt.v
+	$(PYTHON) scripts/check_scan.py $(SCAN_NETLIST) --plusargs $(SCAN_SIM_DIR)/chains.args
+	$(PYTHON) scripts/kit_vt_models.py $(SCAN_NETLIST) $(SCAN_SIM_DIR)/kit_vt.v $(filter-out %/empty.v,$(KIT_MODELS))
+	@$(SIM_GATE_RUN) vox_scan_tb $(KIT_MODELS) $(SCAN_SIM_DIR)/kit_vt.v $(filter-out tb/models/kit_cells.sv,$(SIM_MODELS)) \
+	    $(SCAN_NETLIST) tb/vox_scan_tb.sv $$(cat $(SCAN_SIM_DIR)/chains.args) > $(SCAN_SIM_DIR)/scan_sim.log 2>&1; \
+	    status=$$?; grep -v '^ *Time:' $(SCAN_SIM_DIR)/scan_sim.log | tail -20; \
+	    test $$status -eq 0 && grep -q '^SCAN SIM PASS' $(SCAN_SIM_DIR)/scan_sim.log
