@@ -417,8 +417,9 @@ layout.
 Test
 ----
 
-Scan uses 16 chains within 2% of each other in length, stitched by placement
-after the first global placement. A lockup latch sits wherever a chain passes
+Scan uses 16 chains within 2% of each other in length (the longest holds at
+most 2% more flops than the shortest), stitched by placement after the first
+global placement. A lockup latch sits wherever a chain passes
 from ``axi_clk`` to ``clk`` flip-flops. Clock gates take ``scan_en`` as their
 test enable. The scan ports stand in the RTL, with ``scan_out`` tied low until
 the chains are stitched.
@@ -457,3 +458,6 @@ offset rather than by many hold buffers. The ``axi_clk`` tree is balanced to
 the ``clk`` tree's insertion delay at the registers. Port budgets count from
 the mean clock arrival at the registers, so port registers stay within 30 ps
 of that mean and get no early branch.
+
+The SLVT share counts standard cells that have a logic function. Taps, fill,
+decap and macros are left out of both the SLVT count and the total.
