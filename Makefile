@@ -133,7 +133,7 @@ check-scan:
 XCHECK_DIR := build/xcheck
 xcheck:
 	@mkdir -p $(XCHECK_DIR)
-	@$(SIM_RUN) vox_xcheck_tb $(SIM_MODELS) $(RTL) tb/vox_xcheck_tb.sv > $(XCHECK_DIR)/xcheck.log 2>&1; \
+	@timeout 300 $(SIM_RUN) vox_xcheck_tb $(SIM_MODELS) $(RTL) tb/vox_xcheck_tb.sv > $(XCHECK_DIR)/xcheck.log 2>&1; \
 	    status=$$?; tail -4 $(XCHECK_DIR)/xcheck.log; \
 	    test $$status -eq 0 && grep -q '^XCHECK PASS' $(XCHECK_DIR)/xcheck.log
 
@@ -150,7 +150,7 @@ scan-sim:
 	@rm -f $(SCAN_SIM_DIR)/chains.args $(SCAN_SIM_DIR)/kit_vt.v
 	$(PYTHON) scripts/check_scan.py $(SCAN_NETLIST) --plusargs $(SCAN_SIM_DIR)/chains.args
 	$(PYTHON) scripts/kit_vt_models.py $(SCAN_NETLIST) $(SCAN_SIM_DIR)/kit_vt.v $(filter-out %/empty.v,$(KIT_MODELS))
-	@$(SIM_GATE_RUN) vox_scan_tb $(KIT_MODELS) $(SCAN_SIM_DIR)/kit_vt.v $(filter-out tb/models/kit_cells.sv,$(SIM_MODELS)) \
+	@timeout 900 $(SIM_GATE_RUN) vox_scan_tb $(KIT_MODELS) $(SCAN_SIM_DIR)/kit_vt.v $(filter-out tb/models/kit_cells.sv,$(SIM_MODELS)) \
 	    $(SCAN_NETLIST) tb/vox_scan_tb.sv $$(cat $(SCAN_SIM_DIR)/chains.args) > $(SCAN_SIM_DIR)/scan_sim.log 2>&1; \
 	    status=$$?; grep -v '^ *Time:' $(SCAN_SIM_DIR)/scan_sim.log | tail -20; \
 	    test $$status -eq 0 && grep -q '^SCAN SIM PASS' $(SCAN_SIM_DIR)/scan_sim.log
