@@ -15,7 +15,7 @@ RTL := rtl/vox_pkg.sv $(filter-out rtl/vox_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC := $(sort $(wildcard constraints/*.sdc))
 LAYOUT_COMMON := flow/settings.tcl flow/load.tcl $(SDC)
 
-.PHONY: all synth floorplan pdn place picture check-floorplan model sim FORCE
+.PHONY: all synth floorplan pdn place picture check-floorplan model sim test ci-model ci-function ci-early FORCE
 all: place
 
 # A stage is redone only when the content of its inputs changes. Each stage
@@ -110,6 +110,29 @@ sim:
 	    echo "sim: $$plusargs"; \
 	    $(SIM_RUN) $$top $(SIM_MODELS) $$files $$plusargs +period_ns=$$period || exit 1; \
 	done
+
+# Continuous integration: the function checks of sign-off, the model's own
+# tests, the flow through placement, equivalence of the placed netlist, early
+# sign-off of the placed layout and the floorplan check. Every step runs, and
+# the last line counts them.
+SIGNOFF ?= signoff
+CI_DIR := build/ci
+CI_STEPS := ci-model ci-function xcheck place lec ci-early check-floorplan check-utilization check-pins check-slvt
+ci-model:
+	$(PYTHON) -m unittest discover -s model
+ci-function:
+	$(SIGNOFF) run signoff/vox.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_DIR)/function
+ci-early: $(PLACE_DIR)/vox.def
+	$(SIGNOFF) run signoff/vox.toml --early $(PLACE_DIR)/vox.def --out $(CI_DIR)/early
+test:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # The project's own checks of the specification's targets that sign-off
 # does not measure. Each takes its input as a variable.
