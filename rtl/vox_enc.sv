@@ -175,9 +175,9 @@ module vox_enc
   logic         port_from_pool;
   logic [1:0]   port_from_macro;
 
-  // ------------------------------------------------------------------
-  // sector control
-
+  // The guard holds off a new start for a few cycles after sec_done, until
+  // the window has dropped sec_valid of the freed slot. A debug access to a
+  // pool macro finishes before a sector may use the macros.
   assign start = !running && !handed && guard == 2'd0 && sec_valid && !(port_busy && port_pool);
   assign reads_done = fetch_index == count && (!fetch_busy || fetch_full);
   assign finish = running && done_sent && !fetch_busy && !div_full && !feature_busy
@@ -233,7 +233,6 @@ module vox_enc
   assign feat_mul = bank_settings[bank].feat_mul;
   assign feat_shift = bank_settings[bank].feat_shift;
 
-  // ------------------------------------------------------------------
   // fetch: record, then its bin sums, three cycles each
 
   assign fetch_issue = running && !fetch_busy && fetch_index != count;
@@ -299,7 +298,6 @@ module vox_enc
     end
   end
 
-  // ------------------------------------------------------------------
   // reciprocal of the bin count
 
   assign div_take = fetch_full && (!div_full || feature_take);
@@ -333,7 +331,6 @@ module vox_enc
     .recip (recip)
   );
 
-  // ------------------------------------------------------------------
   // features and batch assembly
 
   assign feature_take = div_full && div_done && feature_ready && !batch_closed;
@@ -422,7 +419,6 @@ module vox_enc
     end
   end
 
-  // ------------------------------------------------------------------
   // lane sequencer: a weight read every second cycle, 64 channels a batch
 
   assign lane_load = lane_run && !lane_step[0];
@@ -512,7 +508,8 @@ module vox_enc
   end
 
   // The gathered words of a macro are complete one cycle after the odd slots'
-  // last byte, and the next macro's first byte lands on the same edge.
+  // last byte, and the next macro's first byte lands on the same edge, so the
+  // hold copy has exactly this one cycle.
   assign hold_load = lane_token[11] && lane_channel[11][3:0] == 4'd15;
   assign gather_load = lane_token[9] && lane_channel[9] == 6'd0;
 
@@ -539,7 +536,6 @@ module vox_enc
     .busy       (pool_busy)
   );
 
-  // ------------------------------------------------------------------
   // memory access port: weights between lane reads, pool only while idle
 
   assign port_weight = mem_sel == MACRO_WGT;
@@ -580,7 +576,6 @@ module vox_enc
     end
   end
 
-  // ------------------------------------------------------------------
   // weight macro inputs
 
   always_ff @(posedge clk) begin
@@ -617,7 +612,6 @@ module vox_enc
     .bist_fail (bist_fail[0])
   );
 
-  // ------------------------------------------------------------------
   // pool macro inputs: scatter reads, the pool engine, debug accesses
 
   assign scatter_read = handed && pool_rd;
