@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Writes the testbench cases in tests/cases/ from the reference model."""
 
+import bisect
 import math
 import os
 import random
@@ -62,11 +63,14 @@ def point_az_table():
     return words
 
 
+def centre_lane(sector):
+    return az_lane(2 * math.pi * (4 * sector + 1.5) / COLUMNS)
+
+
 def centre_az_table():
     words = []
     for w in range(256):
-        words.append(sum(az_lane(2 * math.pi * (16 * w + 4 * l + 1.5) / COLUMNS)
-                         << (32 * l) for l in range(4)))
+        words.append(sum(centre_lane(4 * w + l) << (32 * l) for l in range(4)))
     return words
 
 
@@ -93,6 +97,40 @@ def settings_b(wset):
         "grid_x0": -5400,
         "grid_y0": -7000,
         "cell_scale": 2621,
+        "feat": [(11, 7), (11, 7), (120, 6), (3, 3), (9, 1), (7, 1), (7, 1), (12, 1)],
+        "wset": wset,
+    }
+
+
+def settings_c(wset):
+    """Rings of 1.8 m to 113 m and a last one to the end of the range, no lag,
+    1.28 m cells: around 45 degrees every bin lands in the grid."""
+    return {
+        "ring_edge": [180 * (k + 1) for k in range(63)] + [65535],
+        "slice_thr": [-40, -20, 5],
+        "max_lag": 0,
+        "grid_x0": -32768,
+        "grid_y0": -32768,
+        "cell_scale": 512,
+        "feat": [(13, 7), (13, 7), (160, 6), (1, 1), (13, 2), (5, 0), (5, 0), (8, 0)],
+        "wset": wset,
+    }
+
+
+def settings_corner(sector, wset):
+    """Rings of 0.8 m to 50 m and a last one to the end of the range, with the
+    grid corner 10 cm beyond the last ring's centre in sector's direction, so
+    that of its four cells only the far corner (row 0, column 0) is in the grid."""
+    edges = [80 * (k + 1) for k in range(62)] + [5000, 65535]
+    sin_s, cos_s = [vm.signed(v, 16) for v in (centre_lane(sector), centre_lane(sector) >> 16)]
+    rc = (edges[62] + edges[63]) >> 1
+    return {
+        "ring_edge": edges,
+        "slice_thr": [-40, -20, 5],
+        "max_lag": 0,
+        "grid_x0": ((rc * cos_s) >> 15) + 10,
+        "grid_y0": ((rc * sin_s) >> 15) + 10,
+        "cell_scale": 3277,
         "feat": [(11, 7), (11, 7), (120, 6), (3, 3), (9, 1), (7, 1), (7, 1), (12, 1)],
         "wset": wset,
     }
@@ -531,6 +569,107 @@ def case_wrap():
     return case
 
 
+# beams 123 to 127 of the bins case: (sin, cos) of the elevation, for ring 0
+# with slices 0 and 1, rho and zc beyond their ranges, and elevation 0
+SPECIAL_BEAMS = {
+    123: (-16384, 16384),
+    124: (0, -32768),
+    125: (-32768, 0),
+    126: (32767, 0),
+    127: (0, 32767),
+}
+
+
+def bins_beam_table():
+    words = beam_table([0] * 128)
+    for b, (sin_el, cos_el) in SPECIAL_BEAMS.items():
+        words[b] = (sin_el & 0xFFFF) | ((cos_el & 0xFFFF) << 16)
+    return words
+
+
+def bin_choices(beam_words, settings):
+    """(beam, range) pairs that land in each bin, as the binning formulas give them."""
+    edges = settings["ring_edge"]
+    thresholds = settings["slice_thr"]
+    ranges = sorted({min(65535, int(1.003 ** i)) for i in range(3720)})
+    choices = {}
+    for b, word in enumerate(beam_words):
+        sin_el = vm.signed(word, 16)
+        cos_el = vm.signed(word >> 16, 16)
+        for r in ranges:
+            rho = vm.usat((r * cos_el) >> 15, 16)
+            zc = vm.sat((r * sin_el) >> 15, 16)
+            ring = bisect.bisect_right(edges, rho)
+            if ring == 64:
+                continue
+            slc = sum(1 for thr in thresholds if zc >> 2 >= thr)
+            choices.setdefault(4 * ring + slc, []).append((b, r))
+    return choices
+
+
+def case_bins():
+    """Every bin of the bitmap, with stale bin sums in the slots, odd counts
+    above 512 in every slot, saturation of rho, zc, x and y, and a bin whose
+    only cell in the grid is the far corner."""
+    case = Case("bins", 7)
+    rng = case.rng
+    words = bins_beam_table()
+    settings = settings_c(1)
+    for w, value in enumerate(words):
+        case.window_word(vm.WIN_BEAM, w, value, (0, 1))
+    for w, value in enumerate(point_az_table()):
+        case.window_word(vm.WIN_AZ, w, value, (0, 1, 2, 3))
+    for w, value in enumerate(centre_az_table()):
+        case.window_word(vm.WIN_CTR, w, value, (0, 1, 2, 3))
+    case.load_bank(1, settings)
+    case.load_weights(1, weight_words(109))
+    case.write(vm.REG_COMMIT, 1, vm.OKAY)
+    case.write(vm.REG_CTRL, 1, vm.OKAY)
+
+    choices = bin_choices(words, settings)
+    assert sorted(choices) == list(range(256))
+
+    def sector(s, bins):
+        points = [point_data(r, rng.randint(0, 255), b, 0) for b, r in
+                  (rng.choice(choices[n]) for n in bins)]
+        rng.shuffle(points)
+        columns = sorted(4 * s + rng.randrange(4) for _ in points)
+        for data, c in zip(points, columns):
+            case.point(data | (c << 31))
+
+    # six sectors around 45 degrees take six slots in turn, so the last two
+    # find the first two's sums in their macros, one in each fill lane
+    every = list(range(256))
+    sector(128, every)
+    # rho below 0, zc beyond both ends, x and y beyond 32,767
+    for b, r in ((124, 4000), (125, 65535), (126, 65535), (127, 65000)):
+        case.point(point_data(r, 99, b, 515))
+    sector(129, every)
+    few = rng.sample(every, 24)
+    sector(130, [rng.choice(few) for _ in range(515)])
+    sector(131, [rng.choice(few) for _ in range(517)])
+    sector(132, every + every + [194])
+    sector(133, every + every + [rng.choice(every)])
+    case.drain()
+    case.read_counters()
+
+    # sector 640 (225 degrees) on a bank whose grid corner sits just beyond
+    # the last ring's centre; x and y saturate below -32,768
+    corner = settings_corner(640, 0)
+    case.load_weights(0, weight_words(110))
+    case.load_bank(0, corner)
+    case.write(vm.REG_COMMIT, 1, vm.OKAY)
+    case.write(vm.REG_CTRL, 0, vm.OKAY)
+    case.write(vm.REG_CTRL, 1, vm.OKAY)
+    for b, r, c in ((127, 65000, 2560), (20, 62000, 2560), (110, 64000, 2561),
+                    (127, 40000, 2562), (60, 3000, 2562), (127, 65535, 2563)):
+        case.point(point_data(r, rng.randint(0, 255), b, c))
+    case.drain()
+    case.read_counters()
+    case.finish()
+    return case
+
+
 def case_axi():
     case = Case("axi", 6)
     rng = case.rng
@@ -651,6 +790,13 @@ def case_axi():
         dbg_write(macro, word, rng.getrandbits(128))
     for macro, word in targets:
         dbg_read(macro, word)
+    # one word in every datapath macro, so each macro number reaches its own
+    # macro and no other, both halves of every ring slot included
+    datapath = list(range(vm.MACRO_RING0, vm.MACRO_WGT)) + list(range(vm.MACRO_POOL0, vm.MACRO_CTR))
+    for macro in datapath:
+        dbg_write(macro, 77, rng.getrandbits(128))
+    for macro in datapath:
+        dbg_read(macro, 77)
     # tables through the debug port, the 64-bit macro and unused numbers
     dbg_read(vm.MACRO_BEAM, 5)
     dbg_read(vm.MACRO_AZ, 77)
@@ -695,7 +841,8 @@ def case_axi():
 
 
 def main():
-    builders = (case_workload, case_traffic, case_commit, case_wrap, case_short, case_axi)
+    builders = (case_workload, case_traffic, case_commit, case_wrap, case_short, case_axi,
+                case_bins)
     rows = []
     for build in builders:
         case = build()

@@ -240,7 +240,7 @@ class CaseFiles(unittest.TestCase):
         folder = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))),
                               "tests", "cases")
         names = sorted(os.listdir(folder))
-        self.assertEqual(names, ["axi", "commit", "short", "traffic", "workload", "wrap"])
+        self.assertEqual(names, ["axi", "bins", "commit", "short", "traffic", "workload", "wrap"])
         for name in names:
             beats, errors = replay(os.path.join(folder, name, "ops.hex"))
             self.assertEqual(errors, [], name)
