@@ -3,7 +3,7 @@ module vox_tb;
 
   // case files
   localparam int OPS_DEPTH = 32768;
-  localparam int BEATS_DEPTH = 32768;
+  localparam int BEATS_DEPTH = 65536;
 
   localparam logic [3:0] OP_POINT = 4'h1;
   localparam logic [3:0] OP_WRITE = 4'h2;
@@ -71,6 +71,11 @@ module vox_tb;
   localparam int BIST_TIMEOUT = 20000;
   localparam int SWEEP_OFFSETS = 40;
   localparam int BIST_WRITE_OFFSETS = 24;
+  localparam int RESTART_LEADS = 8;
+
+  // March C- over 256 words, one operation a cycle, from the specification,
+  // section Test
+  localparam int MARCH_CYCLES = 2560;
 
   // ports
   logic         clk;
@@ -1176,10 +1181,15 @@ module vox_tb;
   endtask
 
   task automatic run_wrap();
-    watchdog_cycles = 400000;
+    watchdog_cycles = 900000;
     start_up();
     bev_mode = BEV_ALWAYS;
     play("wrap");
+
+    // the bins case expects its counters from zero
+    hold_rst_n(RST_MIN_CLK);
+    clk_step();
+    play("bins");
   endtask
 
   task automatic run_axi();
@@ -1583,6 +1593,9 @@ module vox_tb;
       end
     end
     cycles = bist_done_edge - bist_start_edge;
+    if (cycles < MARCH_CYCLES) begin
+      fail($sformatf("BIST took %0d cycles, less than the %0d of March C-", cycles, MARCH_CYCLES));
+    end
   endtask
 
   // pt_ready low and no new beat from here on
@@ -1663,6 +1676,66 @@ module vox_tb;
              beats_total, beats_received, cycles);
   endtask
 
+  // A start in the first cycle after bist_done rises, while a window read that
+  // the clk side took in the last cycle of the run still keeps it busy. The
+  // read is issued earlier by one cycle every two tries, which start in
+  // either phase of axi_clk, until it is answered OKAY, which it is only when the clk side
+  // carried it out between the two runs. The second run must be complete.
+  task automatic bist_restart_sweep(input longint clean_cycles);
+    longint done_edge;
+    longint cycles;
+    logic [31:0] data;
+    int resp;
+    int served;
+    served = 0;
+    for (int lead = 0; lead < RESTART_LEADS && served == 0; lead++) begin
+      for (int phase = 0; phase < 2 && served == 0; phase++) begin
+        while (axi_clk !== 1'(phase)) begin
+          clk_step();
+        end
+        pulse_bist_start();
+        bist_after_start();
+        done_edge = bist_start_edge + clean_cycles;
+        resp = LOST;
+        fork
+          begin
+            while (cycle < done_edge - lead) begin
+              clk_step();
+            end
+            axi_read(WIN_AZ + 16 * 7, data, resp);
+          end
+          begin
+            while (cycle < done_edge - 1) begin
+              clk_step();
+            end
+            if (bist_done !== 1'b0) begin
+              fail("BIST ended before its clean length");
+            end
+            pulse_bist_start();
+            if (bist_done_rise_edge != done_edge) begin
+              fail($sformatf("BIST from the pin ended at edge %0d, the clean run at %0d", bist_done_rise_edge,
+                             done_edge));
+            end
+            bist_after_start();
+            wait_bist_done(cycles);
+          end
+        join
+        if (resp != OKAY && resp != SLVERR) begin
+          fail($sformatf("window read at the end of BIST, %0d cycles ahead: response %0d", lead, resp));
+        end
+        check_bist_result('0, cycles, 2);
+        if (resp == OKAY) begin
+          served++;
+          $display("BIST restart with a window read %0d cycles ahead of bist_done, cycle %0d: %0d cycles", lead,
+                   cycle, cycles);
+        end
+      end
+    end
+    if (served == 0) begin
+      fail("no window read was carried out between two BIST runs");
+    end
+  endtask
+
   task automatic run_bist();
     longint cycles;
     logic [31:0] data;
@@ -1681,6 +1754,7 @@ module vox_tb;
     wait_bist_done(cycles);
     $display("FIGURE bist_cycles %0d", cycles);
     check_bist_result('0, cycles, 2);
+    bist_restart_sweep(cycles);
     reload_after_bist();
 
     // clean runs from BIST_CTRL, where the fall of bist_done marks the start
