@@ -10,7 +10,7 @@ through its ports and the specification. It never looks inside ``dut``, so
 the same runs serve the RTL, the synthesized netlist and the routed netlist.
 
 Each run is selected by a plusarg (``+test=NAME``), and the whole set runs in
-about 15 seconds in Verilator. A run ends with ``BENCH PASS`` or
+about 20 seconds in Verilator (2.06 million ``clk`` cycles). A run ends with ``BENCH PASS`` or
 ``BENCH FAIL``, and every failed check is reported with ``$error`` and the
 ``clk`` cycle.
 
@@ -139,7 +139,19 @@ BIST run.
      - Three sectors with few points, used again after every reset and BIST.
    * - axi
      - Every window in varied lane orders and read back, the indirect debug
-       port, and the SLVERR rules of the register map.
+       port with a word of its own in each of the 16 datapath macros, and the
+       SLVERR rules of the register map.
+   * - bins
+     - Six sectors around 45 degrees on a bank whose grid holds every bin
+       (1.8 m rings, 1.28 m cells): every bin once in the first two, 515 and
+       517 points in 24 bins in the next two, every bin twice in the last two
+       with 513 points each. The last two reuse the first two's slots, one in
+       each fill lane, so a bin taken as occupied by mistake adds stale sums,
+       and every slot writes a lone record above record 511. Beams 123 to 127
+       are replaced to reach ring 0 in every slice and to push rho below 0, zc
+       past both ends and x and y above 32,767. Then sector 640 on a second
+       bank whose grid corner lies 10 cm beyond the last ring's centre, so
+       that ring shows only in cell (0, 0), with x and y below -32,768.
 
 Checks in every run
 -------------------
@@ -223,7 +235,8 @@ Runs
    * - ``wrap``
      - always
      - The wrap case: ``bev_last`` once per revolution, on the zero beat
-       when sector 1,023 is empty.
+       when sector 1,023 is empty. Then ``rst_n``, which clears the
+       counters, and the bins case.
    * - ``resets``
      - always, random
      - See below.
@@ -258,6 +271,11 @@ exactly from the same state, so the later cuts land where intended:
    in the pool macros, so the next replay shows whether stale pool words are
    read.
 
+Every BIST run must last at least 2,560 cycles from its start to
+``bist_done`` (March C- with one operation a cycle over 256 words, as the
+specification gives it), so a run that skips addresses is caught even when
+the memories read back clean.
+
 The BIST run uses the fault selection in ``tb/models/vox_sram_fault.sv``,
 which the SRAM models read:
 
@@ -267,6 +285,13 @@ which the SRAM models read:
    ``bist_done``. ``bist_fail``, ``BIST_STATUS``, ``BIST_FAIL``,
    ``BIST_CYCLES`` (within two cycles of the count at the pins) and ``CTRL``
    (cleared) are checked, then the short case is reloaded and must match.
+#. A start from the pin in the first cycle after ``bist_done`` rises,
+   while a window read keeps the register block busy. The bench predicts
+   the end of a clean run from step 1 and issues the read earlier by one
+   cycle every two tries, in either phase of ``axi_clk``, until the read
+   answers OKAY, which means that the ``clk`` side carried it out between
+   the two runs. The second run must take the full March C- and pass. No
+   OKAY within eight cycles fails the run.
 #. Two clean runs started by ``BIST_CTRL``, counted from the fall of
    ``bist_done``: one with the bus quiet, and one with accesses meanwhile,
    where ``CTRL`` and a window answer SLVERR and ``BIST_FAIL`` and
@@ -316,6 +341,24 @@ the specification's limits.
 The workload needs fewer cycles than the sector budget because its sectors
 send about 830 beats each, not the 8,192 of a sector with every bin occupied,
 so the encoder (32 cycles a point) sets the rate.
+
+What the ports cannot show
+--------------------------
+
+Some faults leave every port as the specification defines it, and no test is
+written for them:
+
+- A closing slot takes point writes for 15 cycles after its last answer, but
+  binning sends each write exactly 7 cycles after its answer. A shorter grace
+  of at least 8 cycles only closes the slot earlier, which moves the beats in
+  time and changes neither their content nor their order.
+- The reciprocal unit returns 0 for a count above 131,071. A slot holds at
+  most 1,024 points, so that flag never rises, and when it is sampled makes
+  no difference.
+- A BIST request from a ``BIST_CTRL`` write that ``rst_n`` cuts short can
+  outlive the first reset edge by one cycle, while the BIST controller stays
+  in reset for the whole minimum length of 8 cycles. The interface
+  specification also lets such a write take effect or not.
 
 Running the testbench
 ---------------------
