@@ -73,6 +73,56 @@ doc/vox_placed.png: $(PLACE_DIR)/vox.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1 || { tail -20 $(PLACE_DIR)/picture.log; exit 1; }
 picture: doc/vox_placed.png
 
+.PHONY: scan cts route final gds
+# Scan chains stitched by location after the first placement
+SCAN_DIR := $(FLOW_BUILD)/scan
+$(SCAN_DIR)/inputs.sha256: $(PLACE_DIR)/vox.def $(LAYOUT_COMMON) flow/scan_stitch.tcl tools/tools.mk FORCE
+	$(stamp)
+$(SCAN_DIR)/vox.def: $(SCAN_DIR)/inputs.sha256
+	$(call run_stage,scan,$(PNR_RUN) flow/scan_stitch.tcl)
+	@cat $(SCAN_DIR)/chains.rpt
+scan: $(SCAN_DIR)/vox.def
+
+# Clock trees and timing repair on them
+CTS_DIR := $(FLOW_BUILD)/cts
+$(CTS_DIR)/inputs.sha256: $(SCAN_DIR)/vox.def $(LAYOUT_COMMON) flow/cts.tcl tools/tools.mk FORCE
+	$(stamp)
+$(CTS_DIR)/vox.def: $(CTS_DIR)/inputs.sha256
+	$(call run_stage,cts,$(PNR_RUN) flow/cts.tcl)
+	@cat $(CTS_DIR)/summary.rpt
+cts: $(CTS_DIR)/vox.def
+
+# Global and detailed routing
+ROUTE_DIR := $(FLOW_BUILD)/route
+$(ROUTE_DIR)/inputs.sha256: $(CTS_DIR)/vox.def $(LAYOUT_COMMON) flow/route.tcl tools/tools.mk FORCE
+	$(stamp)
+$(ROUTE_DIR)/vox.def: $(ROUTE_DIR)/inputs.sha256
+	$(call run_stage,route,$(PNR_RUN) flow/route.tcl)
+	@cat $(ROUTE_DIR)/summary.rpt
+route: $(ROUTE_DIR)/vox.def doc/vox_congestion.png
+
+# Antennas, fill, the final DEF and netlist
+FINAL_DIR := $(FLOW_BUILD)/final
+$(FINAL_DIR)/inputs.sha256: $(ROUTE_DIR)/vox.def $(LAYOUT_COMMON) flow/finish.tcl tools/tools.mk FORCE
+	$(stamp)
+$(FINAL_DIR)/vox.def: $(FINAL_DIR)/inputs.sha256
+	$(call run_stage,finish,$(PNR_RUN) flow/finish.tcl)
+	@cat $(FINAL_DIR)/summary.rpt
+final: $(FINAL_DIR)/vox.def doc/vox_routed.png
+
+# GDS: the final DEF with the kit's cell layouts, merged by a Python with
+# the klayout module
+KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+$(FINAL_DIR)/vox.gds: $(FINAL_DIR)/vox.def flow/gds_merge.py flow/settings.tcl
+	$(call run_stage,gds,$(KLAYOUT_PYTHON) flow/gds_merge.py --def $(FINAL_DIR)/vox.def --settings flow/settings.tcl --out $@)
+gds: $(FINAL_DIR)/vox.gds
+
+# Pictures of the routed layout and of global routing's congestion
+doc/vox_routed.png: $(FINAL_DIR)/vox.def flow/picture_routed.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE=routed $(OPENROAD) -exit flow/picture_routed.tcl > $(FINAL_DIR)/picture.log 2>&1 || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
+doc/vox_congestion.png: $(ROUTE_DIR)/vox.def flow/picture_routed.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE=congestion $(OPENROAD) -exit flow/picture_routed.tcl > $(ROUTE_DIR)/picture.log 2>&1 || { tail -20 $(ROUTE_DIR)/picture.log; exit 1; }
+
 # The placed design and the flow's settings against the floorplan targets
 check-floorplan: $(PLACE_DIR)/vox.def
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACE_DIR)/vox.def --settings flow/settings.tcl

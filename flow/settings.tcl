@@ -63,3 +63,46 @@ set clock_layers M5-M7
 set place_density 0.62
 set setup_margin 10
 set threads 8
+
+# Scan chains
+# The BIST mode's case analysis names the output of this buffer, which every
+# later stage keeps.
+set bist_select_cell u_mbist.u_bist_sel_buf
+set scan_chains 16
+set lockup_cell DLLx1_ASAP7_75t_R
+set scan_port_buffer BUFx4_ASAP7_75t_R
+# Largest cluster and its buffer, from the enable pins up
+set scan_enable_levels {64 BUFx4_ASAP7_75t_R 8 BUFx8_ASAP7_75t_R 8 BUFx12_ASAP7_75t_R}
+set scan_enable_root BUFx16f_ASAP7_75t_R
+
+# Clock tree
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_skew 15
+# axi_clk is delayed at its root in steps of one cell while its registers
+# are this much earlier than clk's
+set axi_delay_cell BUFx4_ASAP7_75t_L
+set axi_balance_step 10
+# The macros' clock comes this much ahead of the registers' mean at the slow
+# corner, about 50 ps at the fast one, which covers their 50 ps input hold.
+set macro_clock_advance 80
+set macro_clock_buffer BUFx12_ASAP7_75t_L
+# A clock pin farther than this from the core's middle band, in um, gets a
+# feed buffer in the band
+set macro_feed_buffer BUFx12_ASAP7_75t_L
+set macro_feed_distance 30
+# First guess of the buffers' delay, the reach to a tap in um, and the aim's
+# tolerance, in ps
+set macro_buffer_delay 60
+set macro_tap_reach 30
+set macro_clock_tolerance 10
+set hold_margin 10
+
+# Routing
+# Global routing capacity taken off by layer, {LAYERS SHARE ...}
+set route_layer_adjustments {}
+# Detailed routing starts only from this worst setup slack, in ps
+set route_start_slack -30
+
+# Fill
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
