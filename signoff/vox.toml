@@ -19,6 +19,18 @@ sdc = ["constraints/vox_shift.sdc"]
 name = "bist"
 sdc = ["constraints/vox_bist.sdc"]
 
+# scan chains, stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains and their ports are stitched by location after the first placement; the RTL ties scan_out low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from axi_clk to clk flip-flops"
+
 # simulation models with an injectable stuck bit; the fault selection
 # package comes with the bench
 [[macro]]
