@@ -94,6 +94,7 @@ module vox_regs
 
   // handshake
   logic        axi_rst_n_q;
+  logic        rst_n_q;
   logic [2:0]  reset_cycles;
   logic        ack_clear;
   logic        abandoned;
@@ -175,11 +176,20 @@ module vox_regs
     end
   end
 
+  // rst_n arrives late in the cycle, so the acknowledge and its read data
+  // work from a registered copy. Only the toggle itself sees rst_n directly,
+  // to stop serving at its first edge.
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n;
+  end
+
   // By the fifth edge of rst_n the AXI side has seen the reset and holds its
   // request toggle at 0, so the acknowledge can follow.
-  assign ack_clear = rst_n ? !axi_rst_n_q : reset_cycles[2];
+  assign ack_clear = rst_n_q ? !axi_rst_n_q : reset_cycles[2];
 
-  assign new_request = req_toggle != ack_toggle && rst_n && axi_rst_n_q && state == IDLE;
+  // rst_n holds the sequencer in IDLE, so a request seen during the reset
+  // loads only the command registers
+  assign new_request = req_toggle != ack_toggle && axi_rst_n_q && state == IDLE;
   assign execute = state == EXECUTE;
   assign finish = (execute && !memory_start) || (state == MEMORY && unit_ack);
   assign regs_busy = state != IDLE;
@@ -231,10 +241,18 @@ module vox_regs
   always_ff @(posedge clk) begin
     if (ack_clear) begin
       ack_toggle <= 1'b0;
-      ack_rdata <= '0;
-      ack_err <= 1'b0;
     end else if (rst_n && finish && !abandoned) begin
       ack_toggle <= ~ack_toggle;
+    end
+  end
+
+  // The response may load in the cycle of the first rst_n edge without a
+  // toggle. The AXI side is then still waiting, and never reads it.
+  always_ff @(posedge clk) begin
+    if (ack_clear) begin
+      ack_rdata <= '0;
+      ack_err <= 1'b0;
+    end else if (finish && !abandoned) begin
       if (execute) begin
         ack_rdata <= access_error ? '0 : read_value;
         ack_err <= access_error;
