@@ -10,6 +10,8 @@
     "rtl/vox_regs_bank.sv",
     "rtl/vox_regs.sv",
     "rtl/vox_bin_count.sv",
+    "rtl/vox_bin_partial.sv",
+    "rtl/vox_bin_multiply.sv",
     "rtl/vox_bin.sv",
     "rtl/vox_win_bitmap.sv",
     "rtl/vox_win_slots.sv",

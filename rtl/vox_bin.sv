@@ -196,46 +196,20 @@ module vox_bin
     end
   end
 
-  // stage 1: granted point
-  logic        st1_valid;
-  logic [15:0] st1_range;
-  logic [7:0]  st1_intensity;
-  logic [15:0] st1_sin_el;
-  logic [15:0] st1_cos_el;
-  logic [1:0]  st1_quadrant;
-  logic [1:0]  st1_lane;
-  logic        st1_late;
-  logic [1:0]  st1_slot;
-  logic        st1_bank;
-
-  always_ff @(posedge clk) begin
-    if (clear) begin
-      st1_valid <= 1'b0;
-    end else begin
-      st1_valid <= grant;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (grant) begin
-      st1_range <= req_point.range;
-      st1_intensity <= req_point.intensity;
-      st1_sin_el <= req_point.sin_el;
-      st1_cos_el <= req_point.cos_el;
-      st1_quadrant <= req_point.azimuth[11:10];
-      st1_lane <= req_point.azimuth[1:0];
-      st1_late <= sreq_late;
-      st1_slot <= sreq_slot;
-      st1_bank <= sreq_bank;
-    end
-  end
-
-  // stage 2: partial products of r * cos_el and r * sin_el
+  // stages 1 to 3: r * cos_el and r * sin_el, started from the request
+  // register
+  logic               st1_valid;
   logic               st2_valid;
-  logic signed [23:0] st2_cos_lo;
-  logic signed [23:0] st2_cos_hi;
-  logic signed [23:0] st2_sin_lo;
-  logic signed [23:0] st2_sin_hi;
+  logic               st3_valid;
+  logic signed [16:0] rho_wide;
+  logic signed [16:0] zc_wide;
+  logic [7:0]         st1_intensity;
+  logic               st1_zero;
+  logic [1:0]         st1_quadrant;
+  logic [1:0]         st1_lane;
+  logic               st1_late;
+  logic [1:0]         st1_slot;
+  logic               st1_bank;
   logic [7:0]         st2_intensity;
   logic               st2_zero;
   logic [1:0]         st2_quadrant;
@@ -243,39 +217,6 @@ module vox_bin
   logic               st2_late;
   logic [1:0]         st2_slot;
   logic               st2_bank;
-
-  always_ff @(posedge clk) begin
-    if (clear) begin
-      st2_valid <= 1'b0;
-    end else begin
-      st2_valid <= st1_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (st1_valid) begin
-      st2_cos_lo <= $signed(st1_cos_el) * $signed({1'b0, st1_range[7:0]});
-      st2_cos_hi <= $signed(st1_cos_el) * $signed({1'b0, st1_range[15:8]});
-      st2_sin_lo <= $signed(st1_sin_el) * $signed({1'b0, st1_range[7:0]});
-      st2_sin_hi <= $signed(st1_sin_el) * $signed({1'b0, st1_range[15:8]});
-      st2_intensity <= st1_intensity;
-      st2_zero <= st1_range == 16'd0;
-      st2_quadrant <= st1_quadrant;
-      st2_lane <= st1_lane;
-      st2_late <= st1_late;
-      st2_slot <= st1_slot;
-      st2_bank <= st1_bank;
-    end
-  end
-
-  // stage 3: rho and zc
-  logic signed [31:0] rho_product;
-  logic signed [31:0] zc_product;
-  logic signed [16:0] rho_wide;
-  logic signed [16:0] zc_wide;
-  logic               st3_valid;
-  logic [15:0]        st3_rho;
-  logic signed [15:0] st3_zc;
   logic [7:0]         st3_intensity;
   logic               st3_zero;
   logic [1:0]         st3_quadrant;
@@ -284,27 +225,60 @@ module vox_bin
   logic [1:0]         st3_slot;
   logic               st3_bank;
 
-  assign rho_product = 32'(st2_cos_lo) + (32'(st2_cos_hi) <<< 8);
-  assign zc_product = 32'(st2_sin_lo) + (32'(st2_sin_hi) <<< 8);
-  assign rho_wide = rho_product[31:15];
-  assign zc_wide = zc_product[31:15];
+  vox_bin_multiply u_rho_multiply (
+    .clk     (clk),
+    .load    ({st2_valid, st1_valid, grant}),
+    .value   (req_point.cos_el),
+    .factor  (req_point.range),
+    .product (rho_wide)
+  );
+
+  vox_bin_multiply u_zc_multiply (
+    .clk     (clk),
+    .load    ({st2_valid, st1_valid, grant}),
+    .value   (req_point.sin_el),
+    .factor  (req_point.range),
+    .product (zc_wide)
+  );
 
   always_ff @(posedge clk) begin
     if (clear) begin
+      st1_valid <= 1'b0;
+      st2_valid <= 1'b0;
       st3_valid <= 1'b0;
     end else begin
+      st1_valid <= grant;
+      st2_valid <= st1_valid;
       st3_valid <= st2_valid;
     end
   end
 
   always_ff @(posedge clk) begin
+    if (grant) begin
+      st1_intensity <= req_point.intensity;
+      st1_zero <= req_point.range == 16'd0;
+      st1_quadrant <= req_point.azimuth[11:10];
+      st1_lane <= req_point.azimuth[1:0];
+      st1_late <= sreq_late;
+      st1_slot <= sreq_slot;
+      st1_bank <= sreq_bank;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (st1_valid) begin
+      st2_intensity <= st1_intensity;
+      st2_zero <= st1_zero;
+      st2_quadrant <= st1_quadrant;
+      st2_lane <= st1_lane;
+      st2_late <= st1_late;
+      st2_slot <= st1_slot;
+      st2_bank <= st1_bank;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (st2_valid) begin
-      st3_rho <= rho_wide[16] ? 16'd0 : rho_wide[15:0];
-      if (zc_wide[16] != zc_wide[15]) begin
-        st3_zc <= zc_wide[16] ? 16'sh8000 : 16'sh7FFF;
-      end else begin
-        st3_zc <= zc_wide[15:0];
-      end
       st3_intensity <= st2_intensity;
       st3_zero <= st2_zero;
       st3_quadrant <= st2_quadrant;
@@ -315,33 +289,77 @@ module vox_bin
     end
   end
 
-  // stage 4: ring edge and slice compares in the sector's bank, azimuth lane
-  settings_t          bank;
-  logic [63:0]        ring_hit;
-  logic signed [13:0] z_quarter;
-  logic [1:0]         slice;
+  // stage 4: rho and zc, azimuth lane
   logic [127:0]       az_rdata;
   logic [31:0]        az_entry;
   logic               st4_valid;
-  logic [63:0]        st4_ring_hit;
-  logic [1:0]         st4_slice;
   logic [15:0]        st4_rho;
-  logic signed [11:0] st4_z;
-  logic signed [15:0] st4_sin_az;
-  logic signed [15:0] st4_cos_az;
+  logic signed [15:0] st4_zc;
+  logic [15:0]        st4_sin_az;
+  logic [15:0]        st4_cos_az;
   logic [7:0]         st4_intensity;
   logic               st4_zero;
   logic [1:0]         st4_quadrant;
   logic               st4_late;
   logic [1:0]         st4_slot;
+  logic               st4_bank;
 
-  assign bank = bank_settings[st3_bank];
-  assign z_quarter = 14'(st3_zc >>> 2);
   assign az_entry = az_rdata[32 * st3_lane +: 32];
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      st4_valid <= 1'b0;
+    end else begin
+      st4_valid <= st3_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (st3_valid) begin
+      st4_rho <= rho_wide[16] ? 16'd0 : rho_wide[15:0];
+      if (zc_wide[16] != zc_wide[15]) begin
+        st4_zc <= zc_wide[16] ? 16'sh8000 : 16'sh7FFF;
+      end else begin
+        st4_zc <= zc_wide[15:0];
+      end
+      st4_sin_az <= az_entry[15:0];
+      st4_cos_az <= az_entry[31:16];
+      st4_intensity <= st3_intensity;
+      st4_zero <= st3_zero;
+      st4_quadrant <= st3_quadrant;
+      st4_late <= st3_late;
+      st4_slot <= st3_slot;
+      st4_bank <= st3_bank;
+    end
+  end
+
+  // stage 5: ring edge and slice compares in the sector's bank; stages 5 to
+  // 7 also run rho * cos_az and rho * sin_az
+  settings_t          bank;
+  logic [63:0]        ring_hit;
+  logic signed [13:0] z_quarter;
+  logic [1:0]         slice;
+  logic signed [16:0] p_wide;
+  logic signed [16:0] q_wide;
+  logic               st5_valid;
+  logic               st6_valid;
+  logic               st7_valid;
+  logic [63:0]        st5_ring_hit;
+  logic [1:0]         st5_slice;
+  logic [7:0]         st5_range;
+  logic [11:0]        st5_z;
+  logic [7:0]         st5_intensity;
+  logic               st5_zero;
+  logic [1:0]         st5_quadrant;
+  logic               st5_late;
+  logic [1:0]         st5_slot;
+
+  assign bank = bank_settings[st4_bank];
+  assign z_quarter = 14'(st4_zc >>> 2);
 
   always_comb begin
     for (int k = 0; k < 64; k++) begin
-      ring_hit[k] = st3_rho >= bank.ring_edge[k];
+      ring_hit[k] = st4_rho >= bank.ring_edge[k];
     end
   end
 
@@ -354,76 +372,46 @@ module vox_bin
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (clear) begin
-      st4_valid <= 1'b0;
-    end else begin
-      st4_valid <= st3_valid;
-    end
-  end
+  vox_bin_multiply u_p_multiply (
+    .clk     (clk),
+    .load    ({st6_valid, st5_valid, st4_valid}),
+    .value   (st4_cos_az),
+    .factor  (st4_rho),
+    .product (p_wide)
+  );
 
-  always_ff @(posedge clk) begin
-    if (st3_valid) begin
-      st4_ring_hit <= ring_hit;
-      st4_slice <= slice;
-      st4_rho <= st3_rho;
-      if (z_quarter > 14'sd2047) begin
-        st4_z <= 12'sd2047;
-      end else if (z_quarter < -14'sd2048) begin
-        st4_z <= -12'sd2048;
-      end else begin
-        st4_z <= z_quarter[11:0];
-      end
-      st4_sin_az <= az_entry[15:0];
-      st4_cos_az <= az_entry[31:16];
-      st4_intensity <= st3_intensity;
-      st4_zero <= st3_zero;
-      st4_quadrant <= st3_quadrant;
-      st4_late <= st3_late;
-      st4_slot <= st3_slot;
-    end
-  end
-
-  // stage 5: ring count, partial products of rho * cos_az and rho * sin_az
-  logic [6:0]         ring_count;
-  logic               st5_valid;
-  logic [6:0]         st5_ring;
-  logic [1:0]         st5_slice;
-  logic signed [23:0] st5_cos_lo;
-  logic signed [23:0] st5_cos_hi;
-  logic signed [23:0] st5_sin_lo;
-  logic signed [23:0] st5_sin_hi;
-  logic [7:0]         st5_range;
-  logic signed [11:0] st5_z;
-  logic [7:0]         st5_intensity;
-  logic               st5_zero;
-  logic [1:0]         st5_quadrant;
-  logic               st5_late;
-  logic [1:0]         st5_slot;
-
-  vox_bin_count u_ring_count (
-    .hits  (st4_ring_hit),
-    .count (ring_count)
+  vox_bin_multiply u_q_multiply (
+    .clk     (clk),
+    .load    ({st6_valid, st5_valid, st4_valid}),
+    .value   (st4_sin_az),
+    .factor  (st4_rho),
+    .product (q_wide)
   );
 
   always_ff @(posedge clk) begin
     if (clear) begin
       st5_valid <= 1'b0;
+      st6_valid <= 1'b0;
+      st7_valid <= 1'b0;
     end else begin
       st5_valid <= st4_valid;
+      st6_valid <= st5_valid;
+      st7_valid <= st6_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (st4_valid) begin
-      st5_ring <= ring_count;
-      st5_slice <= st4_slice;
-      st5_cos_lo <= st4_cos_az * $signed({1'b0, st4_rho[7:0]});
-      st5_cos_hi <= st4_cos_az * $signed({1'b0, st4_rho[15:8]});
-      st5_sin_lo <= st4_sin_az * $signed({1'b0, st4_rho[7:0]});
-      st5_sin_hi <= st4_sin_az * $signed({1'b0, st4_rho[15:8]});
+      st5_ring_hit <= ring_hit;
+      st5_slice <= slice;
       st5_range <= st4_rho[15:8];
-      st5_z <= st4_z;
+      if (z_quarter > 14'sd2047) begin
+        st5_z <= 12'sd2047;
+      end else if (z_quarter < -14'sd2048) begin
+        st5_z <= -12'sd2048;
+      end else begin
+        st5_z <= z_quarter[11:0];
+      end
       st5_intensity <= st4_intensity;
       st5_zero <= st4_zero;
       st5_quadrant <= st4_quadrant;
@@ -432,38 +420,28 @@ module vox_bin
     end
   end
 
-  // stage 6: P and Q
-  logic signed [31:0] p_product;
-  logic signed [31:0] q_product;
-  logic               st6_valid;
-  logic signed [17:0] st6_p;
-  logic signed [17:0] st6_q;
-  logic [6:0]         st6_ring;
-  logic [1:0]         st6_slice;
-  logic [7:0]         st6_range;
-  logic signed [11:0] st6_z;
-  logic [7:0]         st6_intensity;
-  logic               st6_zero;
-  logic [1:0]         st6_quadrant;
-  logic               st6_late;
-  logic [1:0]         st6_slot;
+  // stage 6: ring counts of four groups of 16 edges
+  logic [3:0][4:0] group_count;
+  logic [3:0][4:0] st6_group;
+  logic [1:0]      st6_slice;
+  logic [7:0]      st6_range;
+  logic [11:0]     st6_z;
+  logic [7:0]      st6_intensity;
+  logic            st6_zero;
+  logic [1:0]      st6_quadrant;
+  logic            st6_late;
+  logic [1:0]      st6_slot;
 
-  assign p_product = 32'(st5_cos_lo) + (32'(st5_cos_hi) <<< 8);
-  assign q_product = 32'(st5_sin_lo) + (32'(st5_sin_hi) <<< 8);
-
-  always_ff @(posedge clk) begin
-    if (clear) begin
-      st6_valid <= 1'b0;
-    end else begin
-      st6_valid <= st5_valid;
-    end
+  for (genvar g = 0; g < 4; g++) begin : g_ring_count
+    vox_bin_count u_ring_count (
+      .hits  (st5_ring_hit[16 * g +: 16]),
+      .count (group_count[g])
+    );
   end
 
   always_ff @(posedge clk) begin
     if (st5_valid) begin
-      st6_p <= 18'(p_product >>> 15);
-      st6_q <= 18'(q_product >>> 15);
-      st6_ring <= st5_ring;
+      st6_group <= group_count;
       st6_slice <= st5_slice;
       st6_range <= st5_range;
       st6_z <= st5_z;
@@ -475,6 +453,69 @@ module vox_bin
     end
   end
 
+  // stage 7: ring
+  logic [6:0]  st7_ring;
+  logic [1:0]  st7_slice;
+  logic [7:0]  st7_range;
+  logic [11:0] st7_z;
+  logic [7:0]  st7_intensity;
+  logic        st7_zero;
+  logic [1:0]  st7_quadrant;
+  logic        st7_late;
+  logic [1:0]  st7_slot;
+
+  always_ff @(posedge clk) begin
+    if (st6_valid) begin
+      st7_ring <= 7'(st6_group[0]) + 7'(st6_group[1]) + 7'(st6_group[2]) + 7'(st6_group[3]);
+      st7_slice <= st6_slice;
+      st7_range <= st6_range;
+      st7_z <= st6_z;
+      st7_intensity <= st6_intensity;
+      st7_zero <= st6_zero;
+      st7_quadrant <= st6_quadrant;
+      st7_late <= st6_late;
+      st7_slot <= st6_slot;
+    end
+  end
+
+  // stage 8: P and Q
+  logic               st8_valid;
+  logic signed [17:0] st8_p;
+  logic signed [17:0] st8_q;
+  logic [6:0]         st8_ring;
+  logic [1:0]         st8_slice;
+  logic [7:0]         st8_range;
+  logic [11:0]        st8_z;
+  logic [7:0]         st8_intensity;
+  logic               st8_zero;
+  logic [1:0]         st8_quadrant;
+  logic               st8_late;
+  logic [1:0]         st8_slot;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      st8_valid <= 1'b0;
+    end else begin
+      st8_valid <= st7_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (st7_valid) begin
+      st8_p <= 18'(p_wide);
+      st8_q <= 18'(q_wide);
+      st8_ring <= st7_ring;
+      st8_slice <= st7_slice;
+      st8_range <= st7_range;
+      st8_z <= st7_z;
+      st8_intensity <= st7_intensity;
+      st8_zero <= st7_zero;
+      st8_quadrant <= st7_quadrant;
+      st8_late <= st7_late;
+      st8_slot <= st7_slot;
+    end
+  end
+
   // quadrant fold, negation after the shift
   logic signed [17:0] fold_x;
   logic signed [17:0] fold_y;
@@ -482,22 +523,22 @@ module vox_bin
   logic signed [15:0] y;
 
   always_comb begin
-    case (st6_quadrant)
+    case (st8_quadrant)
       2'd0: begin
-        fold_x = st6_p;
-        fold_y = st6_q;
+        fold_x = st8_p;
+        fold_y = st8_q;
       end
       2'd1: begin
-        fold_x = -st6_q;
-        fold_y = st6_p;
+        fold_x = -st8_q;
+        fold_y = st8_p;
       end
       2'd2: begin
-        fold_x = -st6_p;
-        fold_y = -st6_q;
+        fold_x = -st8_p;
+        fold_y = -st8_q;
       end
       default: begin
-        fold_x = st6_q;
-        fold_y = -st6_p;
+        fold_x = st8_q;
+        fold_y = -st8_p;
       end
     endcase
   end
@@ -508,7 +549,7 @@ module vox_bin
   // drop or write
   logic keep;
 
-  assign keep = !st6_late && !st6_zero && !st6_ring[6];
+  assign keep = !st8_late && !st8_zero && !st8_ring[6];
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -517,9 +558,9 @@ module vox_bin
       drop_range <= 1'b0;
       drop_full <= 1'b0;
     end else begin
-      pw_valid <= st6_valid && keep;
-      drop_late <= st6_valid && st6_late;
-      drop_range <= st6_valid && !st6_late && (st6_zero || st6_ring[6]);
+      pw_valid <= st8_valid && keep;
+      drop_late <= st8_valid && st8_late;
+      drop_range <= st8_valid && !st8_late && (st8_zero || st8_ring[6]);
       drop_full <= pw_valid && pw_full;
     end
   end
@@ -528,14 +569,14 @@ module vox_bin
     if (clear) begin
       pw_slot <= 2'd0;
       pw_record <= '0;
-    end else if (st6_valid && keep) begin
-      pw_slot <= st6_slot;
-      pw_record <= {st6_ring[5:0], st6_slice, st6_intensity, st6_range, st6_z, y[15:2], x[15:2]};
+    end else if (st8_valid && keep) begin
+      pw_slot <= st8_slot;
+      pw_record <= {st8_ring[5:0], st8_slice, st8_intensity, st8_range, st8_z, y[15:2], x[15:2]};
     end
   end
 
   assign idle = !(port_valid || look_valid1 || look_valid2 || look_valid3 || hold_valid || req_valid
-                  || st1_valid || st2_valid || st3_valid || st4_valid || st5_valid || st6_valid
+                  || st1_valid || st2_valid || st3_valid || st4_valid || st5_valid || st6_valid || st7_valid || st8_valid
                   || pw_valid || drop_full);
 
   // window accesses: a request starts in a cycle without a table read for a
