@@ -944,6 +944,12 @@ module vox_tb;
     logic [159:0] word;
     word = {7'b0, bev_last, bev_tag, bev_data};
 
+    // the port is judged only once rst_n has acted: a netlist starts from any
+    // state, all ones included
+    if (!clk_reset_acted) begin
+      return;
+    end
+
     // an offered beat holds until it is taken
     if (bev_waiting && rst_seen === 1'b1) begin
       if (bev_valid !== 1'b1) begin
