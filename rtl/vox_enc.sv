@@ -137,9 +137,9 @@ module vox_enc
   logic [15:0]  requant_mult;
   logic [5:0]   requant_shift;
   logic [SLOTS-1:0][31:0] acc;
-  logic [UNITS-1:0][7:0]  requant_y;
+  logic [UNITS-1:0][6:0]  requant_y;
   logic [SLOTS-1:0]       byte_load;
-  logic [SLOTS-1:0][7:0]  byte_value;
+  logic [SLOTS-1:0][6:0]  byte_value;
   logic [SLOTS-1:0][3:0]  byte_index;
   logic         hold_load;
   logic         gather_load;

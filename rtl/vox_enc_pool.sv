@@ -11,7 +11,7 @@ module vox_enc_pool #(
   input  logic                    clear,
 
   input  logic [SLOTS-1:0]        byte_load,
-  input  logic [SLOTS-1:0][7:0]   byte_value,
+  input  logic [SLOTS-1:0][6:0]   byte_value,
   input  logic [SLOTS-1:0][3:0]   byte_index,
 
   input  logic                    hold_load,
@@ -32,25 +32,27 @@ module vox_enc_pool #(
 
   localparam int SW = $clog2(SLOTS);
 
-  logic [SLOTS-1:0][127:0] gather;
-  logic [SLOTS-1:0][127:0] word;
+  logic [SLOTS-1:0][15:0][6:0] gather;
+  logic [SLOTS-1:0][15:0][6:0] word;
   logic [SLOTS-1:0][7:0]   bin;
   logic [SLOTS-1:0]        first;
   logic [SLOTS-1:0]        valid;
   logic [1:0]              macro;
   logic [SW-1:0]           slot;
   logic [1:0]              phase;
+  logic [15:0][6:0]        word_low;
   logic [127:0]            word_pick;
   logic [127:0]            stored;
   logic [127:0]            merged;
   logic                    slot_last;
 
-  // gather bytes of the running batch
+  // Gather the bytes of the running batch. Their top bit is always zero
+  // after the clamp, so only seven bits are kept.
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
       for (int j = 0; j < 16; j++) begin
         if (byte_load[s] && byte_index[s] == 4'(j)) begin
-          gather[s][8*j +: 8] <= byte_value[s];
+          gather[s][j] <= byte_value[s];
         end
       end
     end
@@ -96,7 +98,14 @@ module vox_enc_pool #(
   // Phase 0 issues the write of a first point or the read of a later one;
   // the read data is in the wrapper's register three cycles on, in phase 3.
   assign slot_last = slot == SW'(SLOTS - 1);
-  assign word_pick = word[slot];
+  assign word_low = word[slot];
+
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      word_pick[8*j +: 8] = {1'b0, word_low[j]};
+    end
+  end
+
   assign stored = pool_rdata[macro];
 
   always_comb begin

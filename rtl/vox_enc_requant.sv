@@ -10,7 +10,7 @@ module vox_enc_requant #(
   input  logic [31:0] acc_odd,
   input  logic [15:0] mult,
   input  logic [5:0]  shift,
-  output logic [7:0]  y
+  output logic [6:0]  y
 );
 
   logic               odd_turn;
@@ -59,6 +59,6 @@ module vox_enc_requant #(
   // stage 3: shift and clamp to 0..127
   assign shifted = product[46:0] >> shift_2;
   assign saturate = |shifted[46:7];
-  assign y = product[47] ? 8'd0 : saturate ? 8'd127 : {1'b0, shifted[6:0]};
+  assign y = product[47] ? 7'd0 : saturate ? 7'd127 : shifted[6:0];
 
 endmodule
