@@ -121,7 +121,7 @@ gds: $(FINAL_DIR)/vox.gds
 doc/vox_routed.png: $(FINAL_DIR)/vox.def flow/picture_routed.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE=routed $(OPENROAD) -exit flow/picture_routed.tcl > $(FINAL_DIR)/picture.log 2>&1 || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
 doc/vox_congestion.png: $(ROUTE_DIR)/vox.def flow/picture_routed.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE=congestion $(OPENROAD) -exit flow/picture_routed.tcl > $(ROUTE_DIR)/picture.log 2>&1 || { tail -20 $(ROUTE_DIR)/picture.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen PICTURE=congestion $(OPENROAD) -gui -exit flow/picture_routed.tcl > $(ROUTE_DIR)/picture.log 2>&1 || { tail -20 $(ROUTE_DIR)/picture.log; exit 1; }
 
 # The placed design and the flow's settings against the floorplan targets
 check-floorplan: $(PLACE_DIR)/vox.def

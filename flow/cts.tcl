@@ -54,22 +54,21 @@ proc register_latency {clock} {
         }
         lappend times [get_property $pin arrival_max_rise]
     }
-    list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]
+    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
-lassign [register_latency clk] clock_mean
-lassign [register_latency axi_clk] axi_mean
+set clock_mean [register_latency clk]
+set axi_mean [register_latency axi_clk]
 puts [format "tree: clk registers at %.1f ps, axi_clk registers at %.1f ps" $clock_mean $axi_mean]
 
 # axi_clk joins clk's latency by a delay chain at its root where its tree
 # is shorter.
 set axi_chain 0
-set axi_net [$block findNet axi_clk]
 while {$clock_mean - $axi_mean > $axi_balance_step} {
-    set stage [insert_buffer -net axi_clk -buffer_cell $axi_delay_cell \
-        -buffer_name axi_clk_delay_$axi_chain -net_name axi_clk_delay_$axi_chain]
+    insert_buffer -net axi_clk -buffer_cell $axi_delay_cell \
+        -buffer_name axi_clk_delay_$axi_chain -net_name axi_clk_delay_$axi_chain
     incr axi_chain
     estimate_parasitics -placement
-    lassign [register_latency axi_clk] axi_mean
+    set axi_mean [register_latency axi_clk]
     if {$axi_chain > 20} {
         error "axi_clk: no balance after 20 delay cells"
     }

@@ -34,7 +34,9 @@ global_route -congestion_report_file $build/route/congestion.rpt -guide_file $bu
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+set cells_setup [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin
+set hold_buffers [expr {[llength [$block getInsts]] - $cells_setup}]
 detailed_placement
 check_placement
 global_route -start_incremental
@@ -57,6 +59,9 @@ proc timing_summary {file stage} {
 
 estimate_parasitics -global_routing
 timing_summary $build/route/global.rpt "global route"
+set summary [open $build/route/global.rpt a]
+puts $summary "global route: hold buffers $hold_buffers"
+close $summary
 report_checks -path_delay max -group_path_count 5 -digits 1 > $build/route/global_setup.rpt
 report_design_area >> $build/route/global.rpt
 write_db $build/route/global.odb

@@ -211,7 +211,7 @@ for {set i 0} {$i < $chains} {incr i} {
         $scan_input disconnect
         $scan_input connect $previous
         set previous [output_net $inst QN]
-        lappend names [get_full_name [sta::db_to_sta_inst $inst]]
+        lappend names [string map {\\ {}} [$inst getName]]
     }
 
     # Output buffer beside the last flop, and the tie that held scan_out low
@@ -359,7 +359,7 @@ foreach net {VDD VSS} {
 # Chains in order, for the scan shift simulation and the report
 file mkdir $build/scan
 set listing [open $build/scan/chains.txt w]
-puts $listing "# chain, then its flops in shift order from scan_in; the lockup latch sits where the clock changes"
+puts $listing "# chain, then its flops' instance names in shift order from scan_in; the lockup latch sits where the clock changes"
 foreach entry $chain_lists {
     lassign $entry i names
     puts $listing "$i [join $names { }]"
