@@ -229,8 +229,10 @@ point of a bin writes its word, later ones read, take the maximum and write
 back, one after another in record order. Pool contents are never assumed to be
 zero.
 
-At the end of a sector the encoder frees the slot, and hands scatter the
-sector number, its bank and the pooled bitmap.
+At the end of a sector, once its last pool word is written, the encoder frees
+the slot and hands scatter the sector number, its bank and the pooled bitmap.
+``sec_done`` and ``scat_start`` come in the same cycle, so the sector's bank
+and weight set stay busy without a gap.
 
 Scatter
 -------

@@ -71,8 +71,6 @@ module vox_enc
   logic [1:0]  weight_set;
   logic        start;
   logic        finish;
-  logic        reads_done;
-  logic        done_sent;
   logic [255:0] pooled;
 
   // fetch
@@ -179,8 +177,11 @@ module vox_enc
   // the window has dropped sec_valid of the freed slot. A debug access to a
   // pool macro finishes before a sector may use the macros.
   assign start = !running && !handed && guard == 2'd0 && sec_valid && !(port_busy && port_pool);
-  assign reads_done = fetch_index == count && (!fetch_busy || fetch_full);
-  assign finish = running && done_sent && !fetch_busy && !div_full && !feature_busy
+
+  // The slot is freed in the cycle that scatter takes the sector, not after
+  // the last read, so that the sector's bank and weight set stay busy while
+  // the lanes still use them.
+  assign finish = running && fetch_index == count && !fetch_busy && !div_full && !feature_busy
                   && !batch_closed && !next_ready && !lane_run && lane_token == '0
                   && !pool_busy;
 
@@ -189,7 +190,6 @@ module vox_enc
       running <= 1'b0;
       handed <= 1'b0;
       guard <= '0;
-      done_sent <= 1'b0;
       sec_done <= 1'b0;
       scat_start <= 1'b0;
       sector <= '0;
@@ -204,21 +204,17 @@ module vox_enc
       end
       if (start) begin
         running <= 1'b1;
-        done_sent <= 1'b0;
         sector <= sec_sector;
         bank <= sec_bank;
         count <= sec_count;
         weight_set <= bank_settings[sec_bank].weight_set;
       end
-      if (running && !done_sent && reads_done) begin
-        sec_done <= 1'b1;
-        done_sent <= 1'b1;
-        guard <= 2'd3;
-      end
       if (finish) begin
         running <= 1'b0;
         handed <= 1'b1;
+        sec_done <= 1'b1;
         scat_start <= 1'b1;
+        guard <= 2'd3;
       end
       if (handed && scat_done) begin
         handed <= 1'b0;
