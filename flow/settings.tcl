@@ -57,6 +57,12 @@ set upper_layer_rc {M8 8.4e-3 M9 8.9e-3}
 set cut_pitch_m5_m8 0.078
 set cut_pitch_m8_m9 0.114
 
+# Rows of cuts in the M5 to M8 stack. Its landings on M6 and M7 are as long as
+# the cut array, so eight rows keep the M6 landing at 0.6 um, inside the
+# deck's 0.64 um limit across M6. The V6 and V7 arrays then have equal
+# length, so the M7 landing also covers the end cuts of V7.
+set m5_m8_max_rows 8
+
 # Placement
 set signal_layers M2-M7
 set clock_layers M5-M7
