@@ -463,3 +463,55 @@ of that mean and get no early branch.
 
 The SLVT share counts standard cells that have a logic function. Taps, fill,
 decap and macros are left out of both the SLVT count and the total.
+
+Size and lane count
+-------------------
+
+The first full synthesis decided the lane count. With 12 lanes the encoder
+misses the sector budget (see Rates), so 16 is the smallest count allowed,
+and every larger count only adds cells to a design already above the
+specification's 50,000. ``ENC_LANES`` is therefore 16. The encoder's own trial
+synthesis gave 17,833 cells at 12 lanes, 19,969 at 16 and 24,028 at 24,
+wrappers included.
+
+Synthesis of the frozen RTL (commit bcb0e6d, run ``freeze`` in the run
+records) counts cells by unit as follows. Each unit includes its SRAM
+wrappers, about 530 cells each, and every register's reset enters through a
+gate at its data pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Area (um2, macros included)
+   * - ``u_axi``
+     - 390
+     - 52
+   * - ``u_regs``
+     - 9,601
+     - 1,576
+   * - ``u_bin``
+     - 9,461
+     - 3,136
+   * - ``u_win``
+     - 12,254
+     - 18,259
+   * - ``u_enc``
+     - 19,865
+     - 9,920
+   * - ``u_scat``
+     - 7,375
+     - 2,458
+   * - ``u_mbist``
+     - 396
+     - 49
+   * - total
+     - 59,457
+     - 35,457
+
+The design is about 19% above the planned 50,000 cells. The two settings
+banks (about 2,450 flip-flops with their read-back), the twenty wrappers and
+the pipeline registers that 1.0 GHz needs at the slow corner account for most
+of the difference; no target was changed for it. At 52% the outline is a core
+of 379.08 x 189.54 um (702 rows) inside a die of 383.40 x 193.86 um.

@@ -19,9 +19,10 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL* IC
 # flop counted as its scan twin.
 set core_utilization 52.0
 
-# Rows of the outline once it is frozen at RTL freeze; 0 sizes it from the
+# Rows of the outline, frozen at RTL freeze (bcb0e6d, 52% at the first
+# placement of the scan netlist); 0 would size it from the
 # netlist
-set frozen_rows 0
+set frozen_rows 702
 set core_aspect 0.5
 set core_margin 2.16
 set macro_halo 2.0
