@@ -164,7 +164,9 @@ foreach pass {1 2 3 4 5 6} {
                 set feed [odb::dbInst_create $block [$db findMaster $macro_feed_buffer] ${name}_feed]
                 $feed setLocation $bx $ay
                 $feed setPlacementStatus PLACED
-                set net [odb::dbNet_create $block ${name}_feed]
+                # A net may not share its name with an instance, or the
+                # written netlist can't be read back.
+                set net [odb::dbNet_create $block ${name}_feed_net]
                 $net setSigType CLOCK
                 [$feed findITerm Y] connect $net
                 [$buffer findITerm A] connect $net
