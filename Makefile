@@ -163,11 +163,12 @@ sim:
 
 # Continuous integration: the function checks of sign-off, the model's own
 # tests, the flow through placement, equivalence of the placed netlist, early
-# sign-off of the placed layout and the floorplan check. Every step runs, and
-# the last line counts them.
+# sign-off of the placed layout, the floorplan, utilization, pin and SLVT
+# checks, and the scan chains stitched on the placed design. Every step runs,
+# and the last line counts them.
 SIGNOFF ?= signoff
 CI_DIR := build/ci
-CI_STEPS := ci-model ci-function xcheck place lec ci-early check-floorplan check-utilization check-pins check-slvt
+CI_STEPS := ci-model ci-function xcheck place lec ci-early check-floorplan check-utilization check-pins check-slvt scan check-scan
 ci-model:
 	$(PYTHON) -m unittest discover -s model
 ci-function:
