@@ -228,3 +228,17 @@ scan-sim:
 	    $(SCAN_NETLIST) tb/vox_scan_tb.sv $$(cat $(SCAN_SIM_DIR)/chains.args) > $(SCAN_SIM_DIR)/scan_sim.log 2>&1; \
 	    status=$$?; grep -v '^ *Time:' $(SCAN_SIM_DIR)/scan_sim.log | tail -20; \
 	    test $$status -eq 0 && grep -q '^SCAN SIM PASS' $(SCAN_SIM_DIR)/scan_sim.log
+
+# Whole sign-off of the routed block, then the project's own checks of the
+# targets that sign-off does not measure, on the final layout
+.PHONY: signoff own-checks
+signoff: gds
+	$(SIGNOFF) run signoff/vox.toml -j 6 --out build/signoff/vox
+	$(MAKE) --no-print-directory own-checks
+own-checks: gds
+	$(MAKE) --no-print-directory xcheck
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FINAL_DIR)/vox.v
+	$(MAKE) --no-print-directory check-scan SCAN_DEF=$(FINAL_DIR)/vox.def
+	$(MAKE) --no-print-directory check-slvt SLVT_NETLIST=$(FINAL_DIR)/vox.def
+	$(MAKE) --no-print-directory check-utilization
+	$(MAKE) --no-print-directory check-pins PINS_DEF=$(FINAL_DIR)/vox.def
