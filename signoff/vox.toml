@@ -2,6 +2,10 @@
 include = "signoff/vox.limits.toml"
 design = "design.json"
 
+# Both clocks are divided from one root, and axi_clk rises on every second
+# rising edge of clk, so the paths between them are timed as synchronous.
+related_clocks = [["clk", "axi_clk"]]
+
 [files]
 synth = "build/flow/synth/vox_synth.v"
 def = "build/flow/final/vox.def"
@@ -30,6 +34,21 @@ reason = "the chains and their ports are stitched by location after the first pl
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch where a scan chain passes from axi_clk to clk flip-flops"
+
+[[allow]]
+what = "constant_output"
+names = ["bev_tag[0]", "bev_tag[1]", "bev_tag[2]"]
+reason = "a beat's first channel is a multiple of 8, so the low three tag bits are always zero"
+
+[[allow]]
+what = "unread_input"
+names = ["pt_data[43]", "pt_data[44]", "pt_data[45]", "pt_data[46]", "pt_data[47]"]
+reason = "the return flag is not used by the datapath, and bits 47:44 of a point are reserved"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are 32-bit words, so the two low address bits are ignored"
 
 # simulation models with an injectable stuck bit; the fault selection
 # package comes with the bench
