@@ -1,6 +1,9 @@
 run,commit,stage,clk_wns_ps,clk_tns_ps,axi_wns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,record
 place-resetgate,fb82d2b,place,-3.5,,,,,,,,place-timing.rst
 place-rtl,8a6b048,place,-72.8,-1906.6,274.1,-3.9 FF before tree,,,,57925,place-timing.rst
-route-1,ba3362e,final,21.8,0.0,150.9,8.8 FF,0,0,,,route-1.rst
+route-1,ba3362e,final,21.8,0.0,150.9,8.8 FF,0,0,,,route.rst
 signoff-1,ba3362e,signoff,24.4,0.0,,7.6 FF,0,323,10922,58090,signoff-1.rst
 freeze,bcb0e6d,place,19.9,0.0,331.6,4.5 FF before tree,,,,59457,place-timing.rst
+route-b,f942576,final,31.1,0.0,,10.1 FF,0,0,,,route.rst
+route-2,e4bd89e,final,33.6,0.0,221.9,9.1 FF,0,0,11331,,route.rst
+signoff-2,e4bd89e,signoff,30.2,0.0,,6.5 FF,0,0,11100,59437,signoff-2.rst
