@@ -2,7 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size is about 50,000 standard cells; this is twice that, as a ceiling
+# The specification plans about 50,000 standard cells; the ceiling is twice that.
+# The frozen RTL synthesizes to about 59,500 at 16 encoder lanes, the smallest
+# lane count that meets the sector budget.
 cells = 100000
 
 [limits]
@@ -83,3 +85,9 @@ max = 47.6
 [[goal]]
 figure = "bench_bist_cycles"
 max = 8000
+
+# Outline, fixed at RTL freeze: the 2:1 core that 52% starting utilization
+# gives, 379.08 x 189.54 um, inside a die of 383.40 x 193.86 um
+[[goal]]
+figure = "die_area_um2"
+max = 74326
