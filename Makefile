@@ -230,10 +230,12 @@ scan-sim:
 	    test $$status -eq 0 && grep -q '^SCAN SIM PASS' $(SCAN_SIM_DIR)/scan_sim.log
 
 # Whole sign-off of the routed block, then the project's own checks of the
-# targets that sign-off does not measure, on the final layout
+# targets that sign-off does not measure, on the final layout. The run
+# records its main figures in runs/signoff.csv, to be committed with it.
 .PHONY: signoff own-checks
+SIGNOFF_FLAGS ?= -j 6 --record
 signoff: gds
-	$(SIGNOFF) run signoff/vox.toml -j 6 --out build/signoff/vox
+	$(SIGNOFF) run signoff/vox.toml $(SIGNOFF_FLAGS) --out build/signoff/vox
 	$(MAKE) --no-print-directory own-checks
 own-checks: gds
 	$(MAKE) --no-print-directory xcheck
