@@ -211,6 +211,13 @@ dict for {inst tap} $best_pass {
 estimate_parasitics -placement
 puts [format "macro clocks: up to %.1f ps from the aim" $best_worst]
 
+# Scan chains in the order of the clk tree
+source flow/scan_restitch.tcl
+lassign [restitch_chains $block $scan_chains] chain_report scan_links leaf_links link_buffers
+detailed_placement
+estimate_parasitics -placement
+puts "scan links: $leaf_links of $scan_links within one leaf; $link_buffers link buffers removed"
+
 # Timing on the built tree: the constraints again, so that port budgets
 # count from the registers' mean clock arrival
 set ::clock_tree_built 1
@@ -264,6 +271,7 @@ foreach corner {slow fast} {
     puts $summary [format "worst hold slack at the %s corner %.1f ps" $corner [worst_slack -min -corner $corner]]
 }
 puts $summary "hold buffers $hold_buffers, for ends under the margin at [join [lmap {kind count} $kinds { string cat "$count $kind" }] {, }]"
+puts $summary "scan links: $leaf_links of $scan_links within one leaf of the clk tree"
 
 # Latency of the registers and of those on port paths against their mean,
 # at each corner
@@ -306,6 +314,20 @@ foreach inst $macros {
 close $summary
 puts [exec cat $build/cts/summary.rpt]
 report_design_area > $build/cts/area.rpt
+
+# Chains as stitched again
+set lengths [lmap entry $chain_report { lindex $entry 1 }]
+set longest [tcl::mathfunc::max {*}$lengths]
+set shortest [tcl::mathfunc::min {*}$lengths]
+set report [open $build/cts/chains.rpt w]
+puts $report [format "%5s %7s %7s  %s" chain flops axi_clk "first and last flop"]
+foreach entry [lsort -integer -index 0 $chain_report] {
+    puts $report [format "%5d %7d %7d  %s  %s" {*}$entry]
+}
+puts $report [format "chains %d to %d flops, spread %.2f%%" $shortest $longest [expr {100.0 * ($longest - $shortest) / $longest}]]
+puts $report "scan links: $leaf_links of $scan_links within one leaf of the clk tree"
+close $report
+puts [exec cat $build/cts/chains.rpt]
 
 write_db $build/cts/vox.odb
 write_def $build/cts/vox.def

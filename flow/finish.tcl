@@ -3,6 +3,7 @@ source flow/load.tcl
 set build $::env(FLOW_BUILD)
 
 read_db $build/route/vox.odb
+set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc constraints/vox_func.sdc
 set_propagated_clock [all_clocks]
@@ -60,4 +61,28 @@ puts $summary [format "total negative slack %.1f ps" [total_negative_slack -max]
 puts $summary "router violations $violations"
 puts $summary "antenna violations $antennas"
 close $summary
-puts [exec cat $build/final/summary.rpt]
+
+# Hold buffers by class, and the cells and their area without fill and taps
+source flow/hold_classes.tcl
+set buffers [open $build/final/hold_buffers.rpt w]
+set total 0
+dict for {class count} [hold_classes $block] {
+    puts $buffers [format "%-22s %6d" $class $count]
+    incr total $count
+}
+puts $buffers [format "%-22s %6d" "hold buffers" $total]
+set cells 0
+set area 0.0
+set dbu [$block getDefUnits]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match FILLER* [$master getName]] || [string match TAP* [$master getName]]} {
+        continue
+    }
+    incr cells
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+puts $buffers [format "%-22s %6d" "cells" $cells]
+puts $buffers [format "%-22s %8.1f um2" "cell area" $area]
+close $buffers
+puts [exec cat $build/final/summary.rpt $build/final/hold_buffers.rpt]
