@@ -229,6 +229,37 @@ scan-sim:
 	    status=$$?; grep -v '^ *Time:' $(SCAN_SIM_DIR)/scan_sim.log | tail -20; \
 	    test $$status -eq 0 && grep -q '^SCAN SIM PASS' $(SCAN_SIM_DIR)/scan_sim.log
 
+# BIST acceptance: clean March C- runs and one stuck bit in each of the 20
+# macros, in one simulation. On the RTL by default, or with BIST_NETLIST on a
+# netlist with the kit's cell models and the SRAM models. The hand-off needs
+# both to pass: make bist-accept and make bist-accept BIST_NETLIST=$(FINAL_DIR)/vox.v
+.PHONY: bist-accept
+BIST_NETLIST ?=
+BIST_SEED ?= 1
+BIST_DIR := build/bist_accept/$(if $(BIST_NETLIST),netlist,rtl)
+BIST_NETLIST_MODELS := $(KIT_MODELS) $(BIST_DIR)/kit_vt.v $(filter-out tb/models/kit_cells.sv,$(SIM_MODELS))
+bist-accept:
+	@mkdir -p $(BIST_DIR)
+	@rm -f $(BIST_DIR)/bist.log $(BIST_DIR)/kit_vt.v
+ifeq ($(BIST_NETLIST),)
+	@files=$$($(call design_field," ".join(d["files"]))) || exit 1; \
+	start=$$SECONDS; \
+	timeout 900 $(SIM_RUN) vox_bist_tb $(SIM_MODELS) $$files tb/vox_bist_tb.sv +seed=$(BIST_SEED) \
+	    > $(BIST_DIR)/bist.log 2>&1; \
+	status=$$?; grep -v '^ *Time:' $(BIST_DIR)/bist.log | tail -30; \
+	echo "bist-accept: RTL, $$((SECONDS - start)) s"; \
+	test $$status -eq 0 && grep -q '^BIST ACCEPT PASS$$' $(BIST_DIR)/bist.log
+else
+	@test -f $(BIST_NETLIST) || { echo "bist-accept: no netlist $(BIST_NETLIST)"; exit 1; }
+	$(PYTHON) scripts/kit_vt_models.py $(BIST_NETLIST) $(BIST_DIR)/kit_vt.v $(filter-out %/empty.v,$(KIT_MODELS))
+	@start=$$SECONDS; \
+	timeout 900 $(SIM_GATE_RUN) vox_bist_tb $(BIST_NETLIST_MODELS) $(BIST_NETLIST) tb/vox_bist_tb.sv \
+	    +seed=$(BIST_SEED) > $(BIST_DIR)/bist.log 2>&1; \
+	status=$$?; grep -v '^ *Time:' $(BIST_DIR)/bist.log | tail -30; \
+	echo "bist-accept: $(BIST_NETLIST), $$((SECONDS - start)) s"; \
+	test $$status -eq 0 && grep -q '^BIST ACCEPT PASS$$' $(BIST_DIR)/bist.log
+endif
+
 # Whole sign-off of the routed block, then the project's own checks of the
 # targets that sign-off does not measure, on the final layout. The run
 # records its main figures in runs/signoff.csv, to be committed with it.
@@ -240,6 +271,8 @@ signoff: gds
 own-checks: gds
 	$(MAKE) --no-print-directory xcheck
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FINAL_DIR)/vox.v
+	$(MAKE) --no-print-directory bist-accept
+	$(MAKE) --no-print-directory bist-accept BIST_NETLIST=$(FINAL_DIR)/vox.v
 	$(MAKE) --no-print-directory check-scan SCAN_DEF=$(FINAL_DIR)/vox.def
 	$(MAKE) --no-print-directory check-slvt SLVT_NETLIST=$(FINAL_DIR)/vox.def
 	$(MAKE) --no-print-directory check-utilization

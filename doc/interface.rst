@@ -291,8 +291,7 @@ Control and status
    * - 0x001C
      - ``BIST_CTRL``
      - WO
-     - [0] ``START``: writing 1 starts BIST, as a rising edge of
-       ``bist_start`` does.
+     - [0] ``START``: writing 1 starts BIST (see `BIST registers`_).
    * - 0x0020
      - ``BANK_STATUS``
      - RO
@@ -301,17 +300,15 @@ Control and status
    * - 0x0024
      - ``BIST_STATUS``
      - RO
-     - [0] running (draining or testing); [1] done; [2] fail.
+     - [0] ``RUNNING``; [1] ``DONE``; [2] ``FAIL`` (see `BIST registers`_).
    * - 0x0028
      - ``BIST_FAIL``
      - RO
-     - [19:0] one fail bit per macro, by macro number (see `Macro numbering`_).
-       Cleared at the start of BIST and by ``rst_n``.
+     - [19:0] one fail bit per macro, by macro number (see `BIST registers`_).
    * - 0x002C
      - ``BIST_CYCLES``
      - RO
-     - ``clk`` cycles of the last BIST run, from the start request to done,
-       drain included. While BIST runs it counts the current run.
+     - ``clk`` cycles of the last or current BIST run (see `BIST registers`_).
    * - 0x0030
      - ``DROP_RANGE``
      - RO
@@ -528,8 +525,8 @@ BIST unless it is already running. BIST first drains the datapath:
 ``pt_ready`` falls, a beat already offered on the east port is held until it
 is taken, no new beat is offered, and an AXI access that the ``clk`` side
 already carries out completes. Then the sector window, the encoder and the
-scatter are cleared, ``CTRL.ENABLE`` is cleared, and March C- runs on all 20
-macros at once:
+scatter are cleared, ``CTRL.ENABLE`` and the four counters are cleared, and
+March C- runs on all 20 macros at once:
 
     up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0)
 
@@ -538,7 +535,221 @@ all-one words. A read whose word differs from the expected one in any bit sets
 that macro's fail bit. At the end ``bist_done`` rises, ``bist_fail`` shows
 whether any fail bit is set, and ``BIST_CYCLES`` holds the run's length. The
 macros' contents are then undefined: software reloads the tables and weights
-and sets ``CTRL.ENABLE``.
+and sets ``CTRL.ENABLE``. Points and beats of the sectors that were in the
+window are lost, so BIST is run at start-up or between frames.
+
+``bist_start`` is sampled by ``clk``, and a rise is seen when one sample is
+low and the next is high, so a pulse of one ``clk`` cycle is enough. A rise
+while BIST runs or while ``rst_n`` is asserted is ignored, and so is a level
+held high through the end of ``rst_n``.
+
+A run with the datapath idle takes 2,566 ``clk`` cycles: one to take the
+start, one to drain, 2,560 for March C- (ten operations a word over 256
+addresses) and four until the last compare shows in the fail bits. Draining
+adds the time that the NPU takes to accept a beat already offered, so the
+specification's limit of 8,000 cycles holds only while ``bev_ready`` is
+raised.
+
+BIST registers
+~~~~~~~~~~~~~~
+
+While BIST runs, ``BIST_STATUS``, ``BIST_FAIL`` and ``BIST_CYCLES`` are
+answered OKAY, and every other ``clk``-side access answers SLVERR, including
+a write to ``BIST_CTRL``. ``axi_rst_n`` does not touch these registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 12 8 8 42
+
+   * - Register
+     - Bits
+     - Field
+     - Access
+     - Reset
+     - Meaning
+   * - ``BIST_CTRL`` (0x001C)
+     - 0
+     - ``START``
+     - WO
+     -
+     - Writing 1 starts BIST. The write is answered once the run has started,
+       so a read of ``BIST_STATUS`` after it shows ``RUNNING``. Writing 0 does
+       nothing and answers OKAY. A read answers SLVERR with 0.
+   * - ``BIST_STATUS`` (0x0024)
+     - 0
+     - ``RUNNING``
+     - RO
+     - 0
+     - Set from the cycle that takes the start until ``bist_done`` rises,
+       draining included.
+   * -
+     - 1
+     - ``DONE``
+     - RO
+     - 0
+     - The value of ``bist_done``: set at the end of a run, cleared by the next
+       start and by ``rst_n``.
+   * -
+     - 2
+     - ``FAIL``
+     - RO
+     - 0
+     - The value of ``bist_fail``: set with ``DONE`` when any bit of
+       ``BIST_FAIL`` is set, cleared with ``DONE``.
+   * - ``BIST_FAIL`` (0x0028)
+     - 19:0
+     - ``FAIL[n]``
+     - RO
+     - 0
+     - Macro n failed (see `BIST results`_). A bit is set by the first wrong
+       read of its macro and holds until the next start or ``rst_n``. During a
+       run it shows the failures found so far.
+   * - ``BIST_CYCLES`` (0x002C)
+     - 31:0
+     - ``CYCLES``
+     - RO
+     - 0
+     - ``clk`` cycles of the last run: the rising edges from the one that sets
+       ``RUNNING`` to the one that raises ``bist_done``, both counted. During a
+       run it counts the current run.
+
+For a start from the pin, ``BIST_CYCLES`` equals the number of ``clk`` edges
+from the one that samples ``bist_start`` high to the one that raises
+``bist_done``.
+
+BIST results
+~~~~~~~~~~~~
+
+Bit n of ``BIST_FAIL`` is the result of macro number n, in the numbering of
+the debug port (see `Macro numbering`_).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 24 18 12 38
+
+   * - Bit
+     - Instance
+     - Macro
+     - Words x bits tested
+     - Contents
+   * - 0
+     - ``u_bin/u_beam_mem``
+     - fakeram7_128x64
+     - 128 x 64
+     - beam table
+   * - 1
+     - ``u_bin/u_az_mem``
+     - fakeram_256x128
+     - 256 x 128
+     - point azimuth table
+   * - 2
+     - ``u_win/u_ring_mem0``
+     - fakeram_256x128
+     - 256 x 128
+     - point ring, slot 0, records 0 to 511
+   * - 3
+     - ``u_win/u_ring_mem1``
+     - fakeram_256x128
+     - 256 x 128
+     - point ring, slot 0, records 512 to 1,023
+   * - 4
+     - ``u_win/u_ring_mem2``
+     - fakeram_256x128
+     - 256 x 128
+     - point ring, slot 1, records 0 to 511
+   * - 5
+     - ``u_win/u_ring_mem3``
+     - fakeram_256x128
+     - 256 x 128
+     - point ring, slot 1, records 512 to 1,023
+   * - 6
+     - ``u_win/u_ring_mem4``
+     - fakeram_256x128
+     - 256 x 128
+     - point ring, slot 2, records 0 to 511
+   * - 7
+     - ``u_win/u_ring_mem5``
+     - fakeram_256x128
+     - 256 x 128
+     - point ring, slot 2, records 512 to 1,023
+   * - 8
+     - ``u_win/u_ring_mem6``
+     - fakeram_256x128
+     - 256 x 128
+     - point ring, slot 3, records 0 to 511
+   * - 9
+     - ``u_win/u_ring_mem7``
+     - fakeram_256x128
+     - 256 x 128
+     - point ring, slot 3, records 512 to 1,023
+   * - 10
+     - ``u_win/u_sum_mem0``
+     - fakeram_256x128
+     - 256 x 128
+     - bin sums, slot 0
+   * - 11
+     - ``u_win/u_sum_mem1``
+     - fakeram_256x128
+     - 256 x 128
+     - bin sums, slot 1
+   * - 12
+     - ``u_win/u_sum_mem2``
+     - fakeram_256x128
+     - 256 x 128
+     - bin sums, slot 2
+   * - 13
+     - ``u_win/u_sum_mem3``
+     - fakeram_256x128
+     - 256 x 128
+     - bin sums, slot 3
+   * - 14
+     - ``u_enc/u_wgt_mem``
+     - fakeram_256x128
+     - 256 x 128
+     - weights, biases and scales
+   * - 15
+     - ``u_enc/u_pool_mem0``
+     - fakeram_256x128
+     - 256 x 128
+     - max-pool, channels 0 to 15
+   * - 16
+     - ``u_enc/u_pool_mem1``
+     - fakeram_256x128
+     - 256 x 128
+     - max-pool, channels 16 to 31
+   * - 17
+     - ``u_enc/u_pool_mem2``
+     - fakeram_256x128
+     - 256 x 128
+     - max-pool, channels 32 to 47
+   * - 18
+     - ``u_enc/u_pool_mem3``
+     - fakeram_256x128
+     - 256 x 128
+     - max-pool, channels 48 to 63
+   * - 19
+     - ``u_scat/u_ctr_mem``
+     - fakeram_256x128
+     - 256 x 128
+     - centre azimuth table
+
+Running BIST from software
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+#. After ``rst_n``, read ``AXI_STATUS`` until ``CLK_RESET`` is 0.
+#. Write 1 to ``BIST_CTRL``. OKAY means that the run has started. SLVERR
+   means that a run was already going, and nothing changed.
+#. Read ``BIST_STATUS`` until ``DONE`` is 1, or wait for ``bist_done``. A
+   run with the datapath idle takes 2,566 ``clk`` cycles, so one read every
+   few hundred cycles is enough.
+#. Read ``BIST_FAIL``. It is 0 when every macro passed, and otherwise holds
+   a 1 for each failing macro. ``BIST_STATUS.FAIL`` gives the same answer in
+   one bit.
+#. Reload the beam, azimuth and weight memories, write the settings banks and
+   ``COMMIT`` as needed, and write 1 to ``CTRL``.
+
+For example, a run with a stuck bit in the second max-pool macro ends with
+``BIST_STATUS`` = 0x6, ``BIST_FAIL`` = 0x00010000 and ``BIST_CYCLES`` = 2,566.
 
 Resets
 ------
