@@ -48,6 +48,7 @@
       "+test=axi +seed=2",
       "+test=commit",
       "+test=wrap",
+      "+test=slot",
       "+test=resets +seed=3",
       "+test=bist +seed=4"
     ]

@@ -10,7 +10,7 @@ through its ports and the specification. It never looks inside ``dut``, so
 the same runs serve the RTL, the synthesized netlist and the routed netlist.
 
 Each run is selected by a plusarg (``+test=NAME``), and the whole set runs in
-about 20 seconds in Verilator (2.06 million ``clk`` cycles). A run ends with ``BENCH PASS`` or
+about 22 seconds in Verilator (2.18 million ``clk`` cycles). A run ends with ``BENCH PASS`` or
 ``BENCH FAIL``, and every failed check is reported with ``$error`` and the
 ``clk`` cycle.
 
@@ -152,6 +152,19 @@ BIST run.
        past both ends and x and y above 32,767. Then sector 640 on a second
        bank whose grid corner lies 10 cm beyond the last ring's centre, so
        that ring shows only in cell (0, 0), with x and y below -32,768.
+   * - slot
+     - Jumps of 511 to 513 sectors on a bank with ``MAX_LAG`` = 2. Sweeps use
+       beams of lag 0 to 2, and each jump is one point on a beam of lag 3 or
+       4. A point 512 sectors ahead leaves the newest sector filling only
+       when its beam lag exceeds ``MAX_LAG``, because otherwise its column
+       has passed that sector's end. That sector then closes when its slot
+       comes round again, four openings later. The case does this with two
+       sectors filling, with one, on a zero-range point, and across sector
+       1,023, whose zero beat must come after the closed sector's beats. A
+       point back at a sector closed this way opens it again. With two
+       sectors filling, a jump of 511 closes the newer by its column and the
+       older by its slot. A jump of 513 is late, and 512 at lag 3 closes the
+       newest sector by its column.
 
 Checks in every run
 -------------------
@@ -237,6 +250,10 @@ Runs
      - The wrap case: ``bev_last`` once per revolution, on the zero beat
        when sector 1,023 is empty. Then ``rst_n``, which clears the
        counters, and the bins case.
+   * - ``slot``
+     - random
+     - The slot case. A sector closed because its slot is next in turn must
+       send its beats before any sector opened after it.
    * - ``resets``
      - always, random
      - See below.
@@ -375,3 +392,95 @@ kit cells that the RTL instantiates come from ``tb/models/kit_cells.sv``::
 
 ``+verbose`` prints every beat taken. With
 ``+verilator+error+limit+1000`` a run goes on past its first error.
+
+BIST acceptance run
+-------------------
+
+The specification hands the block over only when memory BIST passes in
+simulation on both the RTL and the final netlist, the scan- and
+BIST-inserted netlist written after routing. That run has a testbench of its
+own, ``vox_bist_tb`` in ``tb/vox_bist_tb.sv``. Like ``vox_tb`` it sees the
+design only through its ports and the register map, so one source serves
+both. On the netlist it uses the kit's cell models without their timing, our
+SRAM models, and ``scan_en`` held low. All runs happen in one simulation:
+
+#. Both resets, ``rst_n`` for 8 ``clk`` cycles and ``axi_rst_n`` for 5
+   ``axi_clk`` cycles, then the reset values of the BIST registers and pins,
+   and SLVERR for a read of ``BIST_CTRL`` and for writes to the three
+   read-only BIST registers.
+#. A clean run started from ``bist_start`` with ``CTRL.ENABLE`` set, which
+   must read 0 afterwards. A write of 0 to ``BIST_CTRL`` must then start
+   nothing.
+#. Twenty runs with one stuck read bit, in macro 0 to 19 in turn. The bit is
+   drawn at random within the macro's width from ``+seed``, the stuck value
+   alternates, and the start comes from ``BIST_CTRL`` for even macro numbers
+   and from the pin for odd ones. No reset comes between the runs, so each
+   also shows that a start clears the previous result.
+#. ``rst_n`` alone, which must clear the results, then a clean run from the
+   pin and one from ``BIST_CTRL``.
+
+Every run is checked as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Check
+     - Rule
+   * - Length
+     - ``bist_done`` rises between 2,560 and 8,000 cycles after the start (the
+       edge that samples ``bist_start`` high, or the fall of ``bist_done`` for
+       a start from ``BIST_CTRL``). ``BIST_CYCLES`` lies in the same range and
+       within two cycles of that count.
+   * - During the run
+     - ``BIST_STATUS`` reads 0x1 right after the start, ``BIST_FAIL`` holds no
+       bit but the injected macro's, and a write of 1 to ``BIST_CTRL`` answers
+       SLVERR.
+   * - Result
+     - ``bist_fail``, ``BIST_STATUS`` (0x2 or 0x6) and ``BIST_FAIL``, which
+       must hold exactly the injected macro's bit, or 0 in a clean run.
+   * - Pins
+     - After the first reset, ``bist_done`` and ``bist_fail`` are never
+       unknown, and ``bist_fail`` is never high without ``bist_done``.
+
+The SRAM models take their macro number from their instance path. The flat
+netlist names them with escaped names such as ``\u_win.u_ring_mem1.u_macro``,
+which the simulator reports as ``u_win.u_ring_mem1.u_macro``, so the same
+names match. The injections check that mapping, since each of the 20 macro
+numbers must flag exactly its own bit.
+
+The bench prints one line per run and injection and ends with
+``BIST ACCEPT PASS`` or ``BIST ACCEPT FAIL``, and a failure also ends the
+simulation with a nonzero status. ``make bist-accept`` runs it on the RTL,
+and ``make bist-accept BIST_NETLIST=build/flow/final/vox.v`` on the final
+netlist. Logs go to ``build/bist_accept/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Result
+     - Longest run
+     - Wall time
+   * - RTL
+     - BIST ACCEPT PASS
+     - 2,566 cycles
+     - 1 s
+   * - Final netlist
+     - BIST ACCEPT PASS
+     - 2,566 cycles
+     - 7 s, plus 3 s to write the LVT and SLVT cell models
+
+Some things this run does not show:
+
+- ``axi_rst_n`` is released two ``clk`` cycles after ``rst_n``. When both end
+  in the same cycle from an all-X start, the register block's count of the
+  ``rst_n`` length stays unknown in four-state simulation, the acknowledge
+  toggle is never cleared, and no ``clk``-side access is answered. From any
+  real start state the count saturates within four cycles, so this is a
+  simulation effect, but ``xcheck`` does not catch it because it makes no
+  access.
+- The models inject a stuck read bit at every address. Coupling and address
+  faults, which March C- also finds, are not injected.
+- The netlist runs without cell delays, so the BIST paths at 1.0 GHz are
+  covered by timing sign-off in the ``bist`` mode, not by this run.

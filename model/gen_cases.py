@@ -569,6 +569,89 @@ def case_wrap():
     return case
 
 
+def slot_lags():
+    """Lags 0 to 2 for the sweeps, 3 and 4 on beams 120 to 127 for the jumps."""
+    return [b % 3 for b in range(120)] + [3] * 4 + [4] * 4
+
+
+def case_slot():
+    """Jumps of 511 to 513 sectors on a bank with MAX_LAG 2. A point on a
+    beam of lag 4 can then lie 512 sectors ahead without passing the end of
+    the newest sector, which is still filling when its slot comes round."""
+    case = Case("slot", 8)
+    rng = case.rng
+    m = case.model
+    lags = slot_lags()
+    settings = settings_a(1)
+    settings["max_lag"] = 2
+    case.configure(lags, settings, 111)
+
+    def sweep(first, last):
+        for c in range(first, last + 1):
+            for b in rng.sample(range(120), 6):
+                case.point(random_point(rng, b, c % COLUMNS), random_gap(rng))
+        # a lag-0 beam last, so that the last column decides what fills
+        beam = rng.choice([b for b in range(120) if lags[b] == 0])
+        case.point(random_point(rng, beam, last % COLUMNS), random_gap(rng))
+
+    def jump(sector, offset, lag, r=None):
+        beam = rng.choice([b for b in range(120, 128) if lags[b] == lag])
+        column = (4 * sector + offset + lag) % COLUMNS
+        case.point(random_point(rng, beam, column, r), random_gap(rng))
+
+    def filling():
+        return [f.number for f in m.filling]
+
+    # 601 and 602 fill, then 90: 601 closes as the third filling sector, 602
+    # when 606 takes its slot, and empty 1,023 sends its beat after both
+    sweep(4 * 600, 4 * 602 + 1)
+    assert filling() == [601, 602]
+    jump(90, 2, 4)
+    assert filling() == [90] and m.beats[-1] == (0, 0, 1)
+
+    # 92 alone, then 604 on a zero-range point: 92 closes when 96 takes its slot
+    sweep(4 * 90 + 2, 4 * 92 + 3)
+    assert filling() == [92]
+    jump(604, 3, 4, r=0)
+    assert filling() == [604]
+
+    # back to 92: 604 closes when 608 takes its slot, ahead of 1,023's beat,
+    # and 92 opens again
+    sweep(4 * 604 + 2, 4 * 604 + 3)
+    beats = len(m.beats)
+    jump(92, 2, 4)
+    assert filling() == [92] and m.beats[-1] == (0, 0, 1) and len(m.beats) > beats + 1
+
+    # 93 and 94 fill, then 605, 511 ahead: 94 closes by its column, and 93,
+    # which its column leaves filling, when 97 takes its slot
+    sweep(4 * 93 + 2, 4 * 94 + 1)
+    assert filling() == [93, 94]
+    jump(605, 2, 4)
+    assert filling() == [605]
+
+    # back to 93, which opens again after 605 and 1,023
+    jump(93, 2, 4)
+    assert filling() == [93]
+
+    # 513 ahead is late, and 93 goes on filling
+    late = m.drop_late
+    jump(606, 2, 4)
+    assert filling() == [93] and m.drop_late == late + 1
+
+    # 512 ahead at lag 3 and offset 2 passes the end of 95: no slot rule
+    sweep(4 * 93 + 2, 4 * 95 + 3)
+    assert filling() == [95]
+    jump(607, 2, 3)
+    assert filling() == [607] and m.newest == 607
+    sweep(4 * 607 + 2, 4 * 608 + 3)
+
+    case.drain()
+    case.read_counters()
+    case.read(vm.REG_BANK_STATUS)
+    case.finish()
+    return case
+
+
 # beams 123 to 127 of the bins case: (sin, cos) of the elevation, for ring 0
 # with slices 0 and 1, rho and zc beyond their ranges, and elevation 0
 SPECIAL_BEAMS = {
@@ -842,7 +925,7 @@ def case_axi():
 
 def main():
     builders = (case_workload, case_traffic, case_commit, case_wrap, case_short, case_axi,
-                case_bins)
+                case_bins, case_slot)
     rows = []
     for build in builders:
         case = build()

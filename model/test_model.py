@@ -234,13 +234,71 @@ class Commit(unittest.TestCase):
         self.assertEqual(model.read(REG_BANK_STATUS), (OKAY, 0x00030404))
 
 
+class SlotRule(unittest.TestCase):
+    """MAX_LAG 0 and a beam of lag 4: a jump of exactly 512 sectors leaves the
+    newest sector filling after the column test."""
+
+    def setUp(self):
+        model = Vox()
+        load(model)
+        model.write(BANK_BASE[1] + 0x10C, 0)
+        write_word(model, 0x1000, 5, lane(0, Q15_ONE) | (4 << 32), 2)
+        model.write(REG_COMMIT, 1)
+        model.write(REG_CTRL, 1)
+        self.model = model
+
+    def test_jump_of_512(self):
+        model = self.model
+        cells = ((256, 293), (256, 294), (257, 293), (257, 294))
+        tags = [(row << 15) | (col << 6) | (8 * g) for row, col in cells for g in range(8)]
+
+        model.point(point(1000, 100, 0, 2800))
+        self.assertEqual([(f.number, f.slot) for f in model.filling], [(700, 0)])
+
+        # column 756, lag 4: sector 188. 700 ends at 2804 and 756 - 2804 is
+        # 2048 mod 4096, so 700 is not passed. Of the 512 openings, 704 takes
+        # slot 0 and closes 700 first, before empty 1,023 sends its beat.
+        model.point(point(1000, 100, 5, 756))
+        self.assertEqual([(f.number, f.slot) for f in model.filling], [(188, 0)])
+        self.assertEqual(model.filling[0].records, [(249, 0, 0, 3, 100, 6)])
+        self.assertEqual(len(model.beats), 33)
+        # 700 lies in quadrant 2: x -250, f0 -125, so every channel is 0
+        self.assertEqual(model.beats[:32], [(0, tag, 0) for tag in tags])
+        self.assertEqual(model.beats[32], (0, 0, 1))
+
+        # back to 700: 188 is not passed either (2804 - 756 = 2048), 700 lies
+        # 512 sectors ahead, 192 takes slot 0 and closes 188, and 700 opens
+        # again with this point alone
+        model.point(point(1000, 100, 5, 2804))
+        self.assertEqual([(f.number, f.slot) for f in model.filling], [(700, 0)])
+        self.assertEqual(model.filling[0].records, [(-250, 0, 0, 3, 100, 6)])
+        self.assertEqual(len(model.beats), 65)
+        weights = (134, 117, 2, 1)
+        pooled = [(124 + ch) >> 1 if ch % 2 == 0 else (74 + ch) >> 1 for ch in range(64)]
+        for n, (data, tag, last) in enumerate(model.beats[33:]):
+            cell, g = divmod(n, 8)
+            expect = sum((weights[cell] * pooled[8 * g + j]) << (16 * j) for j in range(8))
+            self.assertEqual((data, tag, last), (expect, tags[n], 0))
+        self.assertEqual(model.read(REG_DROP_LATE), (OKAY, 0))
+
+    def test_jump_of_513_is_late(self):
+        model = self.model
+        model.point(point(1000, 100, 0, 2800))
+        # sector 189: 513 ahead is 511 behind
+        model.point(point(1000, 100, 5, 760))
+        self.assertEqual([f.number for f in model.filling], [700])
+        self.assertEqual(model.beats, [])
+        self.assertEqual(model.read(REG_DROP_LATE), (OKAY, 1))
+
+
 class CaseFiles(unittest.TestCase):
 
     def test_cases_replay(self):
         folder = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))),
                               "tests", "cases")
         names = sorted(os.listdir(folder))
-        self.assertEqual(names, ["axi", "bins", "commit", "short", "traffic", "workload", "wrap"])
+        self.assertEqual(names, ["axi", "bins", "commit", "short", "slot", "traffic", "workload",
+                                 "wrap"])
         for name in names:
             beats, errors = replay(os.path.join(folder, name, "ops.hex"))
             self.assertEqual(errors, [], name)

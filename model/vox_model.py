@@ -179,9 +179,10 @@ class Bank:
 
 
 class Sector:
-    def __init__(self, number, bank):
+    def __init__(self, number, bank, slot=0):
         self.number = number
         self.bank = bank
+        self.slot = slot
         self.records = []
 
 
@@ -239,6 +240,9 @@ class Vox:
     def clear_datapath(self):
         self.newest = None
         self.filling = []
+        # window slots, taken in turn, also across a rise of CTRL.ENABLE
+        self.slots = [None] * 4
+        self.next_slot = 0
         # banks of sectors closed since the datapath was last seen idle
         self.maybe_live = set()
         self.idle = True
@@ -326,10 +330,17 @@ class Vox:
         for number in sequence:
             if len(self.filling) == 2:
                 self.close(self.filling[0])
+            # The slot next in turn can still hold a filling sector, after a
+            # jump of 512 sectors that its column test did not close.
+            owner = self.slots[self.next_slot]
+            if owner in self.filling:
+                self.close(owner)
             if self.pending is not None and (number == 0 or self.newest is None):
                 self.active = self.pending
                 self.pending = None
-            sector = Sector(number, self.active)
+            sector = Sector(number, self.active, self.next_slot)
+            self.slots[self.next_slot] = sector
+            self.next_slot = (self.next_slot + 1) % 4
             self.newest = number
             self.filling.append(sector)
             if number != s:

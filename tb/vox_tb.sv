@@ -1198,6 +1198,13 @@ module vox_tb;
     play("bins");
   endtask
 
+  task automatic run_slot();
+    watchdog_cycles = 400000;
+    start_up();
+    bev_mode = BEV_RANDOM;
+    play("slot");
+  endtask
+
   task automatic run_axi();
     watchdog_cycles = 200000;
     start_up();
@@ -1915,6 +1922,7 @@ module vox_tb;
       "axi": run_axi();
       "commit": run_commit();
       "wrap": run_wrap();
+      "slot": run_slot();
       "resets": run_resets();
       "bist": run_bist();
       default: fail($sformatf("unknown test %s", test));
