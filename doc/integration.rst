@@ -1,0 +1,412 @@
+Integration notes
+=================
+
+The SoC top receives ``vox`` as one flat hard block, 383.40 x 193.86 um,
+with its own supply mesh on M8 and M9 and every signal pin on M4 to M7. It
+faces the waveform processor with its west edge and the NPU with its east
+edge, takes its AXI4-Lite port on the north edge, and has clocks, resets,
+scan and BIST on the south edge. Inside, 20 SRAM macros stand in two rows
+along the north and south edges, and the logic fills the channels between
+them (see the specification, section Floorplan, power and clock).
+
+Every figure below names the run it comes from, as listed in the run
+records. A later run replaces a figure by replacing its row. Unless a row
+says otherwise, the figures are from the whole sign-off run signoff-2 on
+the layout of commit e4bd89e, which is the layout that run route-2 built.
+
+Pins
+----
+
+Signal pins sit on M4 or M6 on the west and east edges and on M5 or M7 on
+the north and south edges. The pin placer chooses each position inside the
+region that the floorplan gives the interface, at every build, to shorten
+the wires behind it. The bits of a bus are therefore not in bit order, and
+the positions can move between builds. The table gives the span of each
+interface, measured along its edge from the die's south-west corner in the
+final DEF of route-2. The exact shapes are in the LEF (see Hand-off views).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Edge
+     - Layers (pins)
+     - Span (um)
+   * - Point input
+     - ``pt_*``, 50 pins
+     - west
+     - M4 (28), M6 (22)
+     - y 5.1 to 188.7
+   * - Scatter output
+     - ``bev_*``, 155 pins
+     - east
+     - M4 (82), M6 (73)
+     - y 78.0 to 108.1
+   * - AXI4-Lite
+     - ``s_axi_*``, 110 pins
+     - north
+     - M5 (63), M7 (47)
+     - x 171.8 to 211.6
+   * - Clocks and resets
+     - ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``
+     - south
+     - M5 (2), M7 (2)
+     - x 173.8 to 203.0
+   * - Scan
+     - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - south
+     - M5 (21), M7 (12)
+     - x 171.8 to 211.6
+   * - BIST
+     - ``bist_start``, ``bist_done``, ``bist_fail``
+     - south
+     - M5 (1), M7 (2)
+     - x 189.3 to 200.3
+
+The north and south pins keep to the 40 um gap at the centre of their macro
+row. Along the south edge, from west to east, route-2 has ``scan_in[0]`` and
+``scan_in[15:10]``, ``rst_n`` (x 173.8), ``scan_en`` (179.3), ``bist_done``
+and ``bist_fail``, the sixteen ``scan_out`` pins (190.2 to 192.9),
+``axi_rst_n`` (194.4), ``axi_clk`` (196.1), ``bist_start`` (200.3), ``clk``
+(203.0) and ``scan_in[9:1]``.
+
+Inside the block, signals use M1 to M7 and the supplies M8 and M9.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Waveform at the pin
+     - Domain
+   * - ``clk``
+     - 1.0 GHz
+     - rises at 0, falls at 500 ps
+     - everything but the AXI4-Lite slave
+   * - ``axi_clk``
+     - 500 MHz
+     - rises at 0, falls at 1,000 ps
+     - AXI4-Lite slave
+
+Both clocks must come from one root. ``clk`` is the receiver ADC's sample
+clock, and ``axi_clk`` is that clock divided by two, with its rising edge on
+every second rising edge of ``clk``. The block crosses between the domains
+without synchronizers, and its constraints time every crossing as a
+synchronous path with the nearest pair of edges (see Constraints, section
+Clocks). The top must guarantee:
+
+- One root for both clocks, a ratio of exactly two and a duty cycle of 50%.
+- Rising edges that reach the two pins together. The constraints take no
+  offset between them, so any offset comes out of the crossing slack in the
+  table below, where the hold slack at the fast corner, about 48 ps in each
+  direction, is the smaller figure. The offset at the pins must stay well
+  below that, and the top's own flat timing must show it.
+- Jitter that fits the 30 ps setup and 8 ps hold uncertainty the block was
+  timed with.
+- Edges at the pins no slower than a ``BUFx2_ASAP7_75t_R`` gives, which the
+  constraints assume at every input (21 ps at the ``clk`` pin at the slow
+  corner in signoff-2).
+- Both clocks running during either reset, because each reset is registered
+  into the other domain.
+- In scan shift, both pins driven with the same 100 MHz clock, in phase.
+
+The block's own tree adds the latency below. The port budgets count from
+the clock edge as the block's registers see it (see Constraints, section
+Port budgets), so the top's registers that face the block should see the
+edge at about the same time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+     - Run
+   * - Mean arrival at the ``clk`` registers
+     - 349 ps
+     - 255 ps
+     - 203 ps
+     - signoff-2
+   * - Mean arrival at the ``axi_clk`` registers
+     - 367 ps
+     - 274 ps
+     - 219 ps
+     - signoff-2
+   * - Clock latency, the sign-off figure
+     - 367 ps
+     -
+     -
+     - signoff-2
+   * - Port registers from the mean, ``clk`` and ``axi_clk``
+     - 20.5 ps, 3.4 ps
+     - 15.5 ps, 2.4 ps
+     - 13.3 ps, 2.5 ps
+     - signoff-2
+
+The same run gives 45 ps of skew between the registers and a clock-pin
+transition of 32 ps at TT.
+
+Slack of the paths between the domains, functional mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Direction
+     - Setup slack, SS
+     - Hold slack, FF
+     - Run
+   * - ``axi_clk`` to ``clk``
+     - +208.8 ps
+     - +48.7 ps
+     - signoff-2
+   * - ``clk`` to ``axi_clk``
+     - +287.2 ps
+     - +48.0 ps
+     - signoff-2
+
+If ``axi_clk`` reaches its pin later than ``clk``, the hold slack from
+``clk`` to ``axi_clk`` shrinks by the offset, and if it comes earlier, the
+hold slack the other way shrinks. The scan path through the lockup latch
+into the ``clk`` flops has +47.8 ps of hold at FF (signoff-2) and behaves
+like the first row.
+
+Port timing
+-----------
+
+Every functional port is registered at the edge of the block, on ``clk``
+or ``axi_clk`` as the interface specification lists them. The AXI4-Lite port
+is timed on ``axi_clk``, so the interconnect must drive it from registers on
+``axi_clk`` or on ``clk`` edges that coincide with its rising edges. The
+budgets, drivers and loads the block was timed with are given in Constraints,
+sections Port budgets and Drivers and loads. A top that drives a pin more
+weakly or loads it more heavily than those assumptions, or spends more than
+its share of a cycle, must time the block flat with the real values.
+
+Resets
+------
+
+Both resets are synchronous and active low, and each is timed on its own
+clock with a 500 ps input budget. The top must therefore drive ``rst_n``
+from a register on ``clk`` and ``axi_rst_n`` from a register on
+``axi_clk``, and assert and release each in step with its clock. The block
+has no power-on reset, so its registers start unknown. ``rst_n`` and
+``axi_rst_n`` must both be asserted after power-up, with both clocks
+running, before the first transfer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Reset
+     - Minimum length
+     - Effect when asserted alone
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - Clears the ``clk`` domain: datapath, settings banks (bank 0 active),
+       ``CTRL``, counters and BIST state. ``pt_ready`` and ``bev_valid`` are
+       low from the first edge that samples it. The AXI4-Lite slave keeps
+       answering. ``ID`` and ``AXI_STATUS`` answer normally, with
+       ``AXI_STATUS.CLK_RESET`` set, and every ``clk``-side register answers
+       SLVERR, including an access already in flight, which may or may not
+       have taken effect.
+   * - ``axi_rst_n``
+     - 4 ``axi_clk`` cycles
+     - Clears the AXI4-Lite slave. Every AXI ready and valid output is low
+       from the first edge that samples it. A request that has already
+       reached the ``clk`` domain is carried out there, and its response is
+       lost. The datapath keeps running on its committed settings, which
+       this reset does not touch.
+
+The minimum lengths let the toggle handshake between the domains clear on
+both sides before either leaves reset. An access may start in the first
+cycle after either reset ends. The SRAM contents survive both resets, but
+are undefined after power-up and after BIST, so software loads the tables
+and weights before it sets ``CTRL.ENABLE``. The outcome of each request in
+flight is given in the interface specification, section Resets.
+
+Scan
+----
+
+Scan has 16 chains, which route-2 stitched with 855 or 856 flops each. The
+chains start at ``scan_in[i]`` and end at ``scan_out[i]``, each behind a
+buffer at its pin. Every flop in a chain is a scan flop with an inverting
+output, so a bit is inverted once for every flop it passes. The chain
+listing that the scan stage writes gives each chain's flops in shift order,
+which the pattern generator needs. The lockup latch is not inverting.
+
+Chain 9 holds the 93 ``axi_clk`` flops first, then the lockup latch
+(``scan_lockup_9``), then 763 ``clk`` flops (route-2). The latch is
+transparent while ``axi_clk`` is low, so the ``clk`` flop behind it can't
+catch a bit early, provided the two clocks run in phase during shift.
+
+To shift, ``scan_en`` is raised. Every scan flop then takes its scan input,
+and every clock gate is held open, because ``scan_en`` is also the gates'
+test enable. No other test pin exists. Both clocks are driven with the same
+clock, in phase, at up to 100 MHz, which is the only shift rate the
+constraints time. The resets act through the flops' data inputs, so they
+don't disturb the shift. Capture is a functional cycle with ``scan_en``
+low, and the functional mode's timing covers it.
+
+``scan_en`` drives the scan enable of every flop and the test enable of
+every clock gate through a buffer tree of four levels (293 buffers in
+route-2). Its own transitions are not timed by sign-off (see Constraints,
+section Case analysis). The test program should change it with the clocks
+stopped, or at least one shift period before the next edge. The SRAM contents are undefined after a scan test.
+
+Memory BIST
+-----------
+
+BIST runs March C- on all 20 macros at once, on ``clk`` at full speed. It
+starts on a rising edge of ``bist_start`` or on a write of 1 to
+``BIST_CTRL.START`` over AXI4-Lite. The pin is registered twice on ``clk``
+and its edge is found from the two copies, so it must be seen low at one
+edge of ``clk`` and high at the next. A top that doesn't use the pin ties it
+low. A start first drains the datapath, then clears it and clears
+``CTRL.ENABLE``.
+
+``bist_done`` rises at the end of the run and stays high until the next
+start or ``rst_n``. ``bist_fail`` is valid while ``bist_done`` is high and
+shows whether any macro failed. The per-macro result (``BIST_FAIL``) and the
+run's length (``BIST_CYCLES``) are read over AXI4-Lite. The run took 2,566
+``clk`` cycles in the testbench (run ``bist`` in signoff-2), against the
+specification's limit of 8,000. The register map and the sequence are in
+the interface specification, section Memory BIST.
+
+Power
+-----
+
+The block's supply pins are the straps of its M8 and M9 mesh, 1.6 um wide.
+Each strap reaches the die edge, and VDD and VSS alternate every 10.8 um, so
+each net repeats every 21.6 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Layer
+     - Direction
+     - Straps
+     - Centre lines (um)
+   * - VDD
+     - M9
+     - north-south, full height
+     - 17
+     - x = 18.36 + 21.6 k, k = 0 to 16
+   * - VSS
+     - M9
+     - north-south, full height
+     - 18
+     - x = 7.56 + 21.6 k, k = 0 to 17
+   * - VDD
+     - M8
+     - east-west, full width
+     - 9
+     - y = 18.36 + 21.6 k, k = 0 to 8
+   * - VSS
+     - M8
+     - east-west, full width
+     - 9
+     - y = 7.56 + 21.6 k, k = 0 to 8
+
+Below the mesh, M5 straps (0.12 um wide, 5.4 um pitch) and M6 straps
+(0.288 um, 10.8 um) feed the rows and the macros' M4 supply pins, and the
+M1 and M2 rails follow the rows. These are internal to the block.
+
+The block draws an estimated 148.7 mW on the workload run, 134.4 mW of it
+in the macros, which is about 212 mA at the typical corner's 0.70 V
+(signoff-2).
+
+Sign-off's static IR analysis feeds each net at every one of its M9 pin
+shapes as an ideal supply. The top must therefore connect every M9 strap,
+best with its own mesh on the same tracks, and whatever its grid drops up
+to these straps adds to the block's drop. The specification allows 3% per
+rail in all. With that power at the typical corner, the block uses this
+much of it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Block's worst drop
+     - Specification's limit
+     - Left for the top
+     - Run
+   * - VDD
+     - 2.18% (15.3 mV)
+     - 3% (21.0 mV)
+     - 0.82% (5.7 mV)
+     - signoff-2
+   * - VSS
+     - 1.71% (12.0 mV)
+     - 3% (21.0 mV)
+     - 1.29% (9.0 mV)
+     - signoff-2
+
+The worst point on both rails lies at the beam table macro near the
+south-west corner (x 25.5, y 13.0 um).
+
+Views
+-----
+
+The top gets the GDS, the LEF abstract, the Liberty timing views, the
+scan- and BIST-inserted netlist, the parasitics and the constraints.
+What each view holds, and what it can't show, is described in Hand-off
+views. Note that ``constraints/vox_ports.sdc`` sources a procedure of the
+sign-off installation to place its port delays, so the files in
+``constraints/`` read only where that is installed. Every timing view
+inherits the SRAMs' typical-only model, so a path through a macro is an
+estimate at SS and FF.
+
+Figures and how far they hold
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 26 14 28
+
+   * - Figure
+     - Value
+     - Run
+     - Basis
+   * - Die, core
+     - 383.40 x 193.86 um, 379.08 x 189.54 um
+     - freeze
+     - fixed at RTL freeze
+   * - Cells after synthesis
+     - 59,457
+     - freeze
+     - counted, changes a little with each synthesis
+   * - Cells after synthesis
+     - 59,437
+     - signoff-2
+     - counted
+   * - Cell area, utilization (fill excluded)
+     - 11,100 um2, 53.5%
+     - signoff-2
+     - measured on the final layout
+   * - Worst setup slack (func and bist, SS)
+     - +30.2 ps
+     - signoff-2
+     - paths through the SRAMs are estimates
+   * - Worst hold slack (FF)
+     - +6.5 ps
+     - signoff-2
+     - as above
+
+The power and IR figures under Power are estimates. The macros' power
+is only what their typical-only view and the specification's 4 mW and 2 mW
+per active macro give. The activity comes from the workload run without cell
+delays, so glitch power is left out. The analysis runs at the typical
+corner with ideal supplies at the M9 pins, as above. The cell counts are
+counts of the synthesized netlist, against the specification's planned
+50,000, and the layout adds taps, buffers and fill to them.
+
+The block is not signed off. The last whole sign-off run, signoff-2, failed
+two checks for entries missing from the sign-off configuration. These have
+since been added, and those two checks pass on the same layout, but no whole
+run has been made since.
