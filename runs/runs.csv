@@ -7,3 +7,4 @@ freeze,bcb0e6d,place,19.9,0.0,331.6,4.5 FF before tree,,,,59457,place-timing.rst
 route-b,f942576,final,31.1,0.0,,10.1 FF,0,0,,,route.rst
 route-2,e4bd89e,final,33.6,0.0,221.9,9.1 FF,0,0,11331,,route.rst
 signoff-2,e4bd89e,signoff,30.2,0.0,,6.5 FF,0,0,11100,59437,signoff-2.rst
+signoff-3,c31ed8d,signoff,30.2,0.0,,6.5 FF,0,0,11100,59437,signoff-3.rst
