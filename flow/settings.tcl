@@ -36,6 +36,15 @@ set tap_distance 25
 # Pins
 set pin_layers_west_east {M4 M6}
 set pin_layers_north_south {M5 M7}
+# Each interface's pins keep to a band {edge from to}, in um along the edge
+# from the die's south-west corner. The point and scatter buses cross the
+# channel between the macro rows (86.16 to 107.66 um), and the AXI4-Lite,
+# clock, reset, scan and BIST pins sit in the centre gap of their macro row
+# (171.68 to 211.68 um). Each band is that opening, rounded inward to 0.1 um.
+set point_pin_band {west 86.2 107.6}
+set scatter_pin_band {east 86.2 107.6}
+set axi_pin_band {north 171.7 211.6}
+set system_pin_band {south 171.7 211.6}
 
 # Scan
 set scan_enable_port scan_en

@@ -5,20 +5,43 @@ import argparse
 import os
 import re
 import sys
+from fnmatch import fnmatchcase
 
-# Pins by edge, in order of precedence; layers per edge
-PIN_EDGES = [
-    ("pt_", "west"),
-    ("bev_", "east"),
-    ("s_axi_", "north"),
-    ("", "south"),
+# Interfaces by port name, each with the setting that holds its pin band
+PIN_INTERFACES = [
+    ("point", "point_pin_band", ("pt_*",)),
+    ("scatter", "scatter_pin_band", ("bev_*",)),
+    ("AXI4-Lite", "axi_pin_band", ("s_axi_*",)),
+    ("system", "system_pin_band", ("clk", "axi_clk", "rst_n", "axi_rst_n", "scan_*", "bist_*")),
 ]
+EDGES = ("west", "east", "north", "south")
 SUPPLY_NETS = {"VDD", "VSS"}
 SCAN_CHAINS = 16
 SCAN_SPREAD = 0.02
 UTILIZATION_TOLERANCE = 2.0
 MACRO_ORIENTATIONS = {"N": "R0", "FN": "MY"}
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+
+# Cells a scan chain may pass through, and the pin it comes in by
+SCAN_FLOP = re.compile(r"^SDFH")
+SCAN_PASS_THROUGH = [
+    (re.compile(r"^(BUF|HB|INV)"), "A"),
+    (re.compile(r"^(DLL|DHL)"), "D"),
+]
+TIE_CELL = re.compile(r"^TIE(HI|LO)")
+OUTPUT_PINS = {"Q", "QN", "Y", "CON", "SN", "GCLK", "H", "L"}
+
+# A pin shape's corner (x, y) under each DEF orientation
+ORIENTATIONS = {
+    "N": lambda x, y: (x, y),
+    "S": lambda x, y: (-x, -y),
+    "E": lambda x, y: (y, -x),
+    "W": lambda x, y: (-y, x),
+    "FN": lambda x, y: (-x, y),
+    "FS": lambda x, y: (x, -y),
+    "FE": lambda x, y: (-y, -x),
+    "FW": lambda x, y: (y, x),
+}
 
 
 class Unreadable(Exception):
@@ -49,6 +72,24 @@ def read_settings(path):
         if name not in settings:
             raise Unreadable(f"{path}: no setting {name}")
     return settings
+
+
+def pin_bands(settings):
+    """Each interface's band as (edge, from, to) in um, by setting name."""
+    bands = {}
+    for _, name, _ in PIN_INTERFACES:
+        value = settings.get(name)
+        if value is None:
+            raise Unreadable(f"settings: no pin band {name}")
+        try:
+            edge, low, high = value
+            low, high = float(low), float(high)
+        except (TypeError, ValueError):
+            raise Unreadable(f"settings: pin band {name} is not {{edge from to}}: {value}")
+        if edge not in EDGES or low >= high:
+            raise Unreadable(f"settings: pin band {name} is not {{edge from to}}: {value}")
+        bands[name] = (edge, low, high)
+    return bands
 
 
 def lef_sizes(paths):
@@ -114,6 +155,7 @@ def read_def(path):
     design["components"] = components
 
     pins = {}
+    directions = {}
     for statement in section(text, "PINS").split(";"):
         statement = " ".join(statement.split())
         if not statement:
@@ -123,13 +165,25 @@ def read_def(path):
             raise Unreadable(f"{path}: unread pin: {statement[:80]}")
         if "+ SPECIAL" in statement:
             continue
-        layer = re.search(r"\+ LAYER (\S+)", statement)
-        place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", statement)
-        if not layer or not place:
+        direction = re.search(r"\+ DIRECTION (\S+)", statement)
+        directions[name.group(1)] = direction.group(1) if direction else None
+        shapes = re.findall(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement)
+        places = re.findall(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", statement)
+        if not shapes or not places:
             pins[name.group(1)] = None
-        else:
-            pins[name.group(1)] = (layer.group(1), int(place.group(1)) / scale, int(place.group(2)) / scale)
+            continue
+        if len(places) > 1 or len(shapes) > 1 or places[0][2] not in ORIENTATIONS:
+            raise Unreadable(f"{path}: pin with other than one placed shape: {statement[:120]}")
+        layer, *corners = shapes[0]
+        x, y, orient = places[0]
+        x, y = int(x) / scale, int(y) / scale
+        rotate = ORIENTATIONS[orient]
+        ax, ay = rotate(int(corners[0]), int(corners[1]))
+        bx, by = rotate(int(corners[2]), int(corners[3]))
+        box = (x + min(ax, bx) / scale, y + min(ay, by) / scale, x + max(ax, bx) / scale, y + max(ay, by) / scale)
+        pins[name.group(1)] = (layer, x, y, box)
     design["pins"] = pins
+    design["pin_directions"] = directions
 
     nets = {}
     wiring_layers = {}
@@ -235,18 +289,41 @@ def check(design, settings, sizes, failures, notes):
     if crowded > 5:
         failures.append(f"{crowded - 5} more cells inside macro keep-outs")
 
-    # Pins by edge and layer
+    # Pin bands: on their edge, each facing a channel clear of macros
+    bands = pin_bands(settings)
+    for setting, (edge, low, high) in bands.items():
+        along = 1 if edge in ("west", "east") else 0
+        if low < design["die"][along] or high > design["die"][along + 2]:
+            failures.append(f"pin band {setting}: {low} to {high} um runs off the {edge} edge")
+        facing = [(name, box) for name, (_, _, box) in macros.items() if box[along] < high and box[along + 2] > low]
+        if facing:
+            distance = {"west": lambda box: box[0], "east": lambda box: -box[2],
+                        "south": lambda box: box[1], "north": lambda box: -box[3]}[edge]
+            nearest = min(facing, key=lambda item: distance(item[1]))[0]
+            failures.append(f"pin band {setting}: {low} to {high} um faces {nearest}")
+
+    # Pins in their interface's band, on its edge and layers
     west_east = settings["pin_layers_west_east"]
     north_south = settings["pin_layers_north_south"]
     for name, pin in sorted(design["pins"].items()):
         if pin is None:
             failures.append(f"pin {name}: not placed")
             continue
-        layer, x, y = pin
+        layer, x, y, box = pin
+        interface = next((entry for entry in PIN_INTERFACES if any(fnmatchcase(name, pattern) for pattern in entry[2])), None)
+        if interface is None:
+            failures.append(f"pin {name}: belongs to no interface")
+            continue
+        label, setting, _ = interface
+        expected, low, high = bands[setting]
         edge = nearest_edge(x, y, design["die"])
-        expected = next(side for prefix, side in PIN_EDGES if name.startswith(prefix))
         if edge != expected:
             failures.append(f"pin {name}: on the {edge} edge, not {expected}")
+        axis = "y" if expected in ("west", "east") else "x"
+        start, end = (box[1], box[3]) if axis == "y" else (box[0], box[2])
+        if start < low - 1e-6 or end > high + 1e-6:
+            failures.append(f"pin {name}: at {axis} {start:.3f} to {end:.3f} um, outside the {label} band "
+                            f"({expected} edge, {axis} {low} to {high} um)")
         allowed = west_east if edge in ("west", "east") else north_south
         if layer not in allowed:
             failures.append(f"pin {name}: on {layer}, not {' or '.join(allowed)}")
@@ -271,60 +348,94 @@ def check(design, settings, sizes, failures, notes):
     return utilization
 
 
+def trace_chain(port, components, drivers, net_of):
+    """Follows a chain back from its scan_out port through the SI pins, and
+    through buffers, inverters and lockup latches. Returns the input port it
+    starts from and its flop count, or None where a tie cell drives it, and
+    raises ValueError where it breaks."""
+    flops = 0
+    seen = set()
+    pin = ("PIN", port)
+    net = net_of.get(pin)
+    while True:
+        if net is None:
+            raise ValueError(f"ends at {' '.join(pin)}, which is unconnected")
+        if net in seen:
+            raise ValueError(f"loops at net {net}")
+        seen.add(net)
+        sources = drivers.get(net, [])
+        if not sources:
+            raise ValueError(f"net {net} has no driver")
+        if len(sources) > 1:
+            raise ValueError(f"net {net} has {len(sources)} drivers")
+        instance, output = sources[0]
+        if instance == "PIN":
+            return output, flops
+        master = components[instance][0]
+        if SCAN_FLOP.match(master):
+            flops += 1
+            pin = (instance, "SI")
+            net = net_of.get(pin)
+            continue
+        if TIE_CELL.match(master):
+            return None
+        for pattern, input_pin in SCAN_PASS_THROUGH:
+            if pattern.match(master):
+                pin = (instance, input_pin)
+                net = net_of.get(pin)
+                break
+        else:
+            raise ValueError(f"passes through {master} {instance}")
+
+
 def check_scan(design, failures, notes):
-    """Traces each chain from scan_out back to scan_in through the SI pins."""
+    """Traces each chain from scan_out back to scan_in. While every scan
+    output is still tied off, the chains are not stitched yet."""
     components = design["components"]
-    driver = {}
-    sinks = {}
-    for net, pins in design["nets"].items():
-        for instance, pin in pins:
-            if instance == "PIN":
-                sinks.setdefault(net, []).append(("PIN", pin))
-            elif pin in ("QN", "Q", "Y"):
-                driver[net] = (instance, pin)
+    drivers = {}
     net_of = {}
     for net, pins in design["nets"].items():
         for instance, pin in pins:
             net_of[(instance, pin)] = net
+            if instance == "PIN":
+                if design["pin_directions"].get(pin) == "INPUT":
+                    drivers.setdefault(net, []).append((instance, pin))
+            elif pin in OUTPUT_PINS:
+                drivers.setdefault(net, []).append((instance, pin))
 
-    outputs = sorted(p for p in design["pins"] if p.startswith("scan_out"))
-    if len(outputs) != SCAN_CHAINS:
-        failures.append(f"{len(outputs)} scan outputs, not {SCAN_CHAINS}")
+    outputs = [f"scan_out[{index}]" for index in range(SCAN_CHAINS)]
+    missing = [port for port in outputs if port not in design["pins"]]
+    extra = sorted(p for p in design["pins"] if p.startswith("scan_out") and p not in outputs)
+    if missing or extra:
+        failures.append(f"scan outputs: {len(outputs) - len(missing) + len(extra)}, not {SCAN_CHAINS} "
+                        f"(missing {', '.join(missing) or 'none'}, extra {', '.join(extra) or 'none'})")
         return
+    chains = {}
+    for index, port in enumerate(outputs):
+        try:
+            chains[index] = trace_chain(port, components, drivers, net_of)
+        except ValueError as error:
+            chains[index] = str(error)
+    if all(chain is None for chain in chains.values()):
+        notes.append("scan chains not stitched yet, every scan output is tied")
+        return
+
     lengths = []
-    for port in outputs:
-        net = net_of.get(("PIN", port))
-        length = 0
-        seen = set()
-        while net is not None and net not in seen:
-            seen.add(net)
-            if net in design["pins"] and net.startswith("scan_in"):
-                break
-            source = driver.get(net)
-            if source is None:
-                net = None
-                break
-            instance, _ = source
-            master = components[instance][0]
-            if master.startswith("SDFH"):
-                length += 1
-                net = net_of.get((instance, "SI"))
-            elif master.startswith(("BUF", "HB", "DLL")):
-                net = net_of.get((instance, "A" if not master.startswith("DLL") else "D"))
-            else:
-                net = None
-        if net is None or not net.startswith("scan_in"):
-            lengths.append(None)
+    for index, chain in chains.items():
+        if chain is None:
+            failures.append(f"scan chain {index}: scan_out[{index}] is still tied")
+        elif isinstance(chain, str):
+            failures.append(f"scan chain {index}: {chain}")
+        elif chain[0] != f"scan_in[{index}]":
+            failures.append(f"scan chain {index}: scan_out[{index}] comes from {chain[0]}")
+        elif chain[1] == 0:
+            failures.append(f"scan chain {index}: holds no flop")
         else:
-            lengths.append(length)
-    if all(length is None for length in lengths):
-        notes.append("scan chains not stitched yet")
+            lengths.append(chain[1])
+    if len(lengths) < SCAN_CHAINS:
         return
-    if any(length is None or length == 0 for length in lengths):
-        failures.append("scan chains: some outputs trace to no scan input")
-        return
-    spread = (max(lengths) - min(lengths)) / max(lengths)
-    notes.append(f"scan chains {min(lengths)} to {max(lengths)} flops, spread {100 * spread:.2f}%")
+    spread = (max(lengths) - min(lengths)) / min(lengths)
+    notes.append(f"scan chains {min(lengths)} to {max(lengths)} flops, spread {100 * spread:.2f}% of the shortest")
     if spread > SCAN_SPREAD:
         failures.append(f"scan chain lengths spread {100 * spread:.2f}%, over {100 * SCAN_SPREAD:.0f}%")
 

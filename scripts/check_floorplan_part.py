@@ -2,15 +2,16 @@
 """Runs one part of the floorplan check (utilization or pins) and prints its figures."""
 
 import argparse
+import re
 import sys
 from collections import Counter
 
 import check_floorplan as floorplan
 
-# Failures of the floorplan check that belong to each part
+# Failures of the floorplan check that belong to each part, by their start
 PARTS = {
-    "utilization": ("utilization", "instances are not placed"),
-    "pins": ("pin ",),
+    "utilization": re.compile(r"^(utilization |\d+ instances are not placed)"),
+    "pins": re.compile(r"^pin "),
 }
 
 
@@ -41,13 +42,16 @@ def main():
         if not pins:
             print("PINS CHECK UNREADABLE: no placed signal pins")
             return 2
-        placed = Counter((floorplan.nearest_edge(x, y, design["die"]), layer) for layer, x, y in pins.values())
-        for edge in ("west", "east", "north", "south"):
+        placed = Counter((floorplan.nearest_edge(x, y, design["die"]), layer) for layer, x, y, _ in pins.values())
+        for edge in floorplan.EDGES:
             layers = ", ".join(f"{count} on {layer}" for (side, layer), count in sorted(placed.items()) if side == edge)
             print(f"{edge}: {layers or 'none'}")
+        for label, setting, _ in floorplan.PIN_INTERFACES:
+            edge, low, high = floorplan.pin_bands(settings)[setting]
+            print(f"{label} band: {edge} edge, {low} to {high} um")
         print(f"{len(design['pins']) - len(pins)} pins not placed")
 
-    own = [failure for failure in failures if any(key in failure for key in PARTS[args.part])]
+    own = [failure for failure in failures if PARTS[args.part].match(failure)]
     for failure in own:
         print(f"FAIL {failure}")
     print(f"{args.part.upper()} CHECK " + ("FAIL" if own else "PASS"))
