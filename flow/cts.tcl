@@ -42,6 +42,7 @@ foreach inst [$block getInsts] {
 }
 
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
     -max_skew $clock_max_skew -apply_ndr none
 estimate_parasitics -placement
 

@@ -92,8 +92,14 @@ set scan_enable_levels {64 BUFx4_ASAP7_75t_R 8 BUFx8_ASAP7_75t_R 8 BUFx12_ASAP7_
 set scan_enable_root BUFx16f_ASAP7_75t_R
 
 # Clock tree
-set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# SLVT tree cells: every register sits behind seven levels, so the tree's
+# own delay sets the latency, and the faster cells take 38 ps out of it at
+# SS for about 1,000 cells' leakage. Clusters of up to 20 sinks within 60 um
+# drive the clock gates and registers.
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_cluster_size 20
+set clock_cluster_diameter 60
 set clock_max_skew 15
 # axi_clk is delayed at its root in steps of one cell while its registers
 # are this much earlier than clk's
