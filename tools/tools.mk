@@ -19,3 +19,6 @@ SIM_GATE_RUN := $(SIM) sim -nospecify --top
 
 # Equivalence
 LEC := eqcheck
+
+# The router's own timer settings for the block's timing models
+VIEWS_TIMER := tools/views_timer.tcl
