@@ -12,7 +12,8 @@ PYTHON ?= python3
 OPENROAD ?= openroad
 
 RTL := rtl/vox_pkg.sv $(filter-out rtl/vox_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-SDC := $(sort $(wildcard constraints/*.sdc))
+# The views' constraints are no input of the layout
+SDC := $(filter-out constraints/vox_views.sdc,$(sort $(wildcard constraints/*.sdc)))
 LAYOUT_COMMON := flow/settings.tcl flow/load.tcl $(SDC)
 
 .PHONY: all synth floorplan pdn place picture check-floorplan model sim test ci-model ci-function ci-early FORCE
@@ -260,14 +261,70 @@ else
 	test $$status -eq 0 && grep -q '^BIST ACCEPT PASS$$' $(BIST_DIR)/bist.log
 endif
 
+# Hand-off views of the final layout (GDS, LEF, Liberty, netlist, SPEF,
+# SDC) in VIEWS_DIR, each read back once by OpenSTA or a script of ours.
+# The Liberty and SPEF are written one corner a session, the SDC one mode a
+# session.
+.PHONY: views views-check
+VIEWS_DIR ?= build/views
+VIEWS_THREADS ?= 4
+STA ?= sta
+VIEWS_ENV := VIEWS_DIR=$(VIEWS_DIR) VIEWS_THREADS=$(VIEWS_THREADS) VIEWS_TIMER=$(VIEWS_TIMER)
+VIEWS_WRITER := $(FINAL_DIR)/vox.def flow/settings.tcl flow/load.tcl flow/views.tcl flow/views_libs.tcl tools/tools.mk
+VIEWS_READER := flow/settings.tcl flow/views_libs.tcl flow/views_sta.tcl
+VIEWS_FILES := $(addprefix $(VIEWS_DIR)/,vox.gds vox.lef vox.v vox_SS.lib vox_FF.lib vox_SS.spef vox_FF.spef vox_func.sdc vox_shift.sdc vox_bist.sdc)
+VIEWS_CHECKS := $(addprefix $(VIEWS_DIR)/check/,lef_pins.rpt flat_SS.tsv flat_FF.tsv model_SS.rpt model_FF.rpt)
+views_corner = $(if $(filter SS,$(1)),slow,fast)
+
+views: $(VIEWS_FILES) $(VIEWS_CHECKS)
+views-check: $(VIEWS_CHECKS)
+
+# GDS and netlist as the flow wrote them
+$(VIEWS_DIR)/vox.gds: $(FINAL_DIR)/vox.gds
+	@mkdir -p $(@D)
+	cp $< $@
+$(VIEWS_DIR)/vox.v: $(FINAL_DIR)/vox.def
+	@mkdir -p $(@D)
+	cp $(FINAL_DIR)/vox.v $@
+
+# Liberty model and SPEF of each corner, and the LEF abstract
+$(VIEWS_DIR)/vox_SS.lib $(VIEWS_DIR)/vox_SS.spef $(VIEWS_DIR)/vox.lef &: $(VIEWS_WRITER) $(VIEWS_TIMER) constraints/vox_views.sdc constraints/vox_func.sdc constraints/vox_clocks.sdc constraints/vox_ports.sdc
+	@mkdir -p $(@D)
+	$(call run_stage,views_SS,env $(VIEWS_ENV) VIEWS_CORNER=slow $(PNR_RUN) flow/views.tcl)
+$(VIEWS_DIR)/vox_FF.lib $(VIEWS_DIR)/vox_FF.spef &: $(VIEWS_WRITER) $(VIEWS_TIMER) constraints/vox_views.sdc constraints/vox_func.sdc constraints/vox_clocks.sdc constraints/vox_ports.sdc
+	@mkdir -p $(@D)
+	$(call run_stage,views_FF,env $(VIEWS_ENV) VIEWS_CORNER=fast $(PNR_RUN) flow/views.tcl)
+
+# SDC of each mode, timed on the slow corner's SPEF
+$(VIEWS_DIR)/vox_%.sdc: $(VIEWS_DIR)/vox_SS.spef $(VIEWS_WRITER) constraints/vox_%.sdc constraints/vox_clocks.sdc constraints/vox_ports.sdc
+	@mkdir -p $(@D)
+	$(call run_stage,views_$*,env $(VIEWS_ENV) VIEWS_MODE=$* $(PNR_RUN) flow/views.tcl)
+
+# Read-back: the LEF's pins against the final DEF
+$(VIEWS_DIR)/check/lef_pins.rpt: $(VIEWS_DIR)/vox.lef $(FINAL_DIR)/vox.def scripts/check_lef_pins.py
+	@mkdir -p $(@D)
+	@$(PYTHON) scripts/check_lef_pins.py --lef $< --def $(FINAL_DIR)/vox.def --obstructed M1,M2,M3,M4,M5,M6,M7 > $@.new; \
+	    status=$$?; cat $@.new; test $$status -eq 0 && mv $@.new $@
+
+# Read-back: netlist, SPEF and SDC flat in OpenSTA, then the Liberty model
+# in a wrapper under the same port budgets, at each corner
+$(VIEWS_DIR)/check/flat_%.tsv: $(VIEWS_DIR)/vox.v $(VIEWS_DIR)/vox_%.spef $(addprefix $(VIEWS_DIR)/,vox_func.sdc vox_shift.sdc vox_bist.sdc) flow/views_flat.tcl $(VIEWS_READER)
+	@mkdir -p $(@D)
+	$(call run_stage,flat_$*,env $(VIEWS_ENV) VIEWS_CORNER=$(call views_corner,$*) $(STA) -no_init -threads $(VIEWS_THREADS) -exit flow/views_flat.tcl)
+$(VIEWS_DIR)/check/model_%.rpt: $(VIEWS_DIR)/check/flat_%.tsv $(VIEWS_DIR)/vox_%.lib $(VIEWS_DIR)/vox.v $(VIEWS_DIR)/vox_func.sdc flow/views_model.tcl $(VIEWS_READER)
+	$(call run_stage,model_$*,env $(VIEWS_ENV) VIEWS_CORNER=$(call views_corner,$*) $(STA) -no_init -exit flow/views_model.tcl)
+	@cat $@
+
 # Whole sign-off of the routed block, then the project's own checks of the
-# targets that sign-off does not measure, on the final layout. The run
+# targets that sign-off does not measure, on the final layout, and the
+# hand-off views. The run
 # records its main figures in runs/signoff.csv, to be committed with it.
 .PHONY: signoff own-checks
 SIGNOFF_FLAGS ?= -j 6 --record
 signoff: gds
 	$(SIGNOFF) run signoff/vox.toml $(SIGNOFF_FLAGS) --out build/signoff/vox
 	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory views
 own-checks: gds
 	$(MAKE) --no-print-directory xcheck
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FINAL_DIR)/vox.v
