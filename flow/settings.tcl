@@ -108,15 +108,18 @@ set axi_balance_step 10
 # The macros' clock comes this much ahead of the registers' mean at the slow
 # corner, about 50 ps at the fast one, which covers their 50 ps input hold.
 set macro_clock_advance 80
-set macro_clock_buffer BUFx12_ASAP7_75t_L
+set macro_clock_buffer BUFx12_ASAP7_75t_SL
 # A clock pin farther than this from the core's middle band, in um, gets a
 # feed buffer in the band
-set macro_feed_buffer BUFx12_ASAP7_75t_L
+set macro_feed_buffer BUFx12_ASAP7_75t_SL
 set macro_feed_distance 30
 # First guess of the buffers' delay, the reach to a tap in um, and the aim's
 # tolerance, in ps
 set macro_buffer_delay 60
-set macro_tap_reach 30
+# With the faster SLVT tree, the taps within 30 um of the corner macros came
+# too late for any advance, so the reach is 60 um and the macro buffers are
+# SLVT like the tree.
+set macro_tap_reach 60
 set macro_clock_tolerance 10
 set hold_margin 10
 
