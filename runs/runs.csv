@@ -8,3 +8,5 @@ route-b,f942576,final,31.1,0.0,,10.1 FF,0,0,,,route.rst
 route-2,e4bd89e,final,33.6,0.0,221.9,9.1 FF,0,0,11331,,route.rst
 signoff-2,e4bd89e,signoff,30.2,0.0,,6.5 FF,0,0,11100,59437,signoff-2.rst
 signoff-3,c31ed8d,signoff,30.2,0.0,,6.5 FF,0,0,11100,59437,signoff-3.rst
+route-3,4441657,final,30.2,0.0,240.1,9.7 FF,0,0,10972,,closure.rst
+signoff-4,4441657,signoff,26.6,0.0,,9.5 FF,0,0,10972,59437,signoff-4.rst

@@ -1,15 +1,15 @@
 name,figure,value
 vox,bench_bist_cycles,2566
 vox,bench_cycles_per_point,32.162
-vox,cell_area_um2,11099.5
+vox,cell_area_um2,10972.4
 vox,core_area_um2,71850.8
 vox,die_area_um2,74325.9
 vox,excepted_endpoints,0
 vox,exceptions,5
-vox,hold_slack_ns,0.006516
+vox,hold_slack_ns,0.009481
 vox,period_ns,1
-vox,power_mw,148.722
-vox,setup_slack_ns,0.030164
+vox,power_mw,149.479
+vox,setup_slack_ns,0.02656
 vox,synth_cells,59437
 vox,timed_endpoints,96771
-vox,wire_length_um,924138
+vox,wire_length_um,945579
