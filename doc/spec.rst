@@ -450,11 +450,18 @@ centre for the AXI pins and slave, the south row one for the clock, reset,
 scan and BIST pins.
 
 Signal pins sit on M4 or M6 on the west and east edges and on M5 or M7 on the
-north and south edges. Signals route on M1 to M7. The grid has M1 and M2
+north and south edges, each interface in a band beside its bus: the point
+and scatter pins in the channel between the macro rows, the AXI4-Lite pins
+and the clock, reset, scan and BIST pins in the centre gaps of their rows.
+Signals route on M1 to M7. The grid has M1 and M2
 rails, M5 and M6 straps over the rows and macros (whose supply pins are on
 M4), and an M8 and M9 mesh that carries the block's supply pins.
 
-The ``clk`` tree starts at the south centre. Each macro input needs 50 ps of
+The ``clk`` tree starts at the south centre and is built from SLVT buffers,
+which keep its latency down since every register sits behind the same number
+of levels. The scan chains are stitched again once the tree stands, in the
+tree's order, so that neighbours in a chain share a leaf and their links
+need no hold buffers. Each macro input needs 50 ps of
 hold at every corner, so the macro clock pins are fed early by a planned
 offset rather than by many hold buffers. The ``axi_clk`` tree is balanced to
 the ``clk`` tree's insertion delay at the registers. Port budgets count from
