@@ -116,9 +116,9 @@ every mode that sign-off times:
   times a change of ``scan_en`` itself into the scan flops and clock gates.
 - The BIST select is 0 in ``func`` and 1 in ``bist``, so its change at the
   start and at the end of a BIST run is timed only in ``shift``, at
-  10,000 ps. In signoff-2 the select register starts the worst path of
-  1,381 macro pins in the ``shift`` mode, and reaches no macro pin in the
-  other two.
+  10,000 ps. In signoff-4 the select register (``u_mbist.select``) starts
+  the worst setup path of 1,827 macro pins in the ``shift`` mode at SS, and
+  reaches no macro pin in the other two.
 
 The clock tree and routing stages remove both case analyses and time the
 functional clocks with every path of every mode, so these transitions were
@@ -152,7 +152,7 @@ The constraints hold no ``set_false_path``, ``set_multicycle_path``,
 ``set_disable_timing``. Every path inside a clock and between the two
 clocks is timed as a one-cycle path, so no false or multicycle path needs a
 proof. Sign-off counts the five case analysis lines above as the block's
-exceptions, each with its comment, and no endpoint is excepted (signoff-2:
+exceptions, each with its comment, and no endpoint is excepted (signoff-4:
 5 exceptions, 0 excepted endpoints).
 
 Derates
@@ -191,8 +191,8 @@ Every input, the two clocks included, is driven by a ``BUFx2_ASAP7_75t_R``,
 and every output drives 5 fF. These are the driver and load of the
 specification's sign-off limits, which bind every port. The specification's
 text gives neither, so they stand for a small buffer at the top's end of each wire and a short wire to
-the next cell. In signoff-2 the driver gives a transition of 21 ps at the
-``clk`` pin and 12 ps at the ``axi_clk`` pin at the slow corner.
+the next cell. In signoff-4 the driver gives a rising edge of up to 17.7 ps
+at the ``clk`` pin and 12.4 ps at the ``axi_clk`` pin at the slow corner.
 
 Port budgets
 ------------
@@ -263,15 +263,15 @@ from the sign-off command's procedure ``at_mean_arrival``. Before the clock
 tree is built it gives the ideal clock. Once a stage has set
 ``clock_tree_built``, it refers the delay to a register of the domain whose
 clock arrives nearest the domain's mean, at each corner. The tree's latency
-(367 ps at SS in signoff-2) then appears on both sides of the boundary and
-cancels. The clock tree stage, routing and the final stage read the
+(290.9 ps at SS in signoff-4) then appears on both sides of the boundary
+and cancels. The clock tree stage, routing and the final stage read the
 constraints again with that variable set, so repair and the final report
 use the same references as sign-off.
 
 This only works while the port registers stay near the mean. The
 specification asks for 30 ps, which the flow's clock tree report shows but
-no check enforces, and sign-off's own bar is 5% of the period. signoff-2
-measured 20.5 ps on ``clk`` and 3.4 ps on ``axi_clk``.
+no check enforces, and sign-off's own bar is 5% of the period. signoff-4
+measured 22.3 ps on ``clk`` and 2.3 ps on ``axi_clk`` at SS.
 
 Sign-off configuration
 ----------------------
@@ -289,20 +289,22 @@ to read the design. Each carries its reason in the file.
    * - ``related_clocks``
      - ``clk``, ``axi_clk``
      - Both are divided from one root, and ``axi_clk`` rises on every
-       second rising edge of ``clk``, so the 205 crossings that signoff-2
-       found between them are timed as synchronous paths, not taken as
-       asynchronous ones. The
-       configuration has no ``[[crossing]]`` entry.
+       second rising edge of ``clk``, so the paths between them are timed
+       as synchronous paths, not taken as asynchronous crossings. Without
+       the entry, signoff-2 found 205 such crossings. With it, signoff-4
+       reports none that lacks an entry. The configuration has no
+       ``[[crossing]]`` entry.
    * - ``[[inserted]]``, stage ``layout``
      - ``scan_in*``, ``scan_out*``, with ``scan_en`` held at 0
      - The chains and their ports are stitched by location after the first
-       placement, and the RTL ties ``scan_out`` low. Equivalence compares
+       placement and again in the clock tree's order once the tree is
+       built, and the RTL ties ``scan_out`` low. Equivalence compares
        the functional mode, and the scan outputs are not compared. The
        shift is covered by the scan shift simulation of the netlist.
    * - ``[[allow]]`` latch
      - ``scan_lockup_*``
      - The lockup latch where a chain passes from ``axi_clk`` to ``clk``
-       flops (one, ``scan_lockup_9``, in route-2).
+       flops (one, ``scan_lockup_9``, in signoff-4).
    * - ``[[allow]]`` constant output
      - ``bev_tag[2:0]``
      - A beat's first channel is a multiple of 8, so the low three tag bits
@@ -320,5 +322,5 @@ The ``[[macro]]`` entries name our simulation models of the two SRAMs, and
 configuration has no ``[[crossing]]``, ``[[retimed]]``, ``[[timing.offset]]``
 or ``[[timing.macro_pin]]`` entry, and there is no pending list. Run
 signoff-2 predates ``related_clocks`` and the ``[[allow]]`` entries and
-failed structure and crossings for their lack. With them, those two checks
-pass on the same layout.
+failed structure and crossings for their lack. With them, both checks pass
+in the release run signoff-4.

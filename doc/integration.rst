@@ -11,19 +11,23 @@ them (see the specification, section Floorplan, power and clock).
 
 Every figure below names the run it comes from, as listed in the run
 records. A later run replaces a figure by replacing its row. Unless a row
-says otherwise, the figures are from the whole sign-off run signoff-2 on
-the layout of commit e4bd89e, which is the layout that run route-2 built.
+says otherwise, the figures are from the release run signoff-4, the whole
+sign-off (``make signoff``) from a clean checkout of commit 4441657.
 
 Pins
 ----
 
 Signal pins sit on M4 or M6 on the west and east edges and on M5 or M7 on
-the north and south edges. The pin placer chooses each position inside the
-region that the floorplan gives the interface, at every build, to shorten
-the wires behind it. The bits of a bus are therefore not in bit order, and
-the positions can move between builds. The table gives the span of each
-interface, measured along its edge from the die's south-west corner in the
-final DEF of route-2. The exact shapes are in the LEF (see Hand-off views).
+the north and south edges. Each interface keeps to a band of its edge. The
+point and scatter pins face the channel between the macro rows (y 86.2 to
+107.6 um), and the AXI4-Lite pins and the south edge's clock, reset, scan
+and BIST pins keep to the 40 um gap at the centre of their macro row
+(x 171.7 to 211.6 um). The pin placer chooses each position inside the
+band, at every build, to shorten the wires behind it. The bits of a bus are
+therefore not in bit order, and the positions can move between builds,
+though never out of the band. The table gives the span of each interface,
+measured along its edge from the die's south-west corner in the final DEF
+of signoff-4. The exact shapes are in the LEF (see Hand-off views).
 
 .. list-table::
    :header-rows: 1
@@ -36,40 +40,40 @@ final DEF of route-2. The exact shapes are in the LEF (see Hand-off views).
    * - Point input
      - ``pt_*``, 50 pins
      - west
-     - M4 (28), M6 (22)
-     - y 5.1 to 188.7
+     - M4 (27), M6 (23)
+     - y 86.2 to 107.5
    * - Scatter output
      - ``bev_*``, 155 pins
      - east
-     - M4 (82), M6 (73)
-     - y 78.0 to 108.1
+     - M4 (93), M6 (62)
+     - y 86.2 to 107.5
    * - AXI4-Lite
      - ``s_axi_*``, 110 pins
      - north
-     - M5 (63), M7 (47)
-     - x 171.8 to 211.6
+     - M5 (64), M7 (46)
+     - x 171.8 to 205.6
    * - Clocks and resets
      - ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``
      - south
      - M5 (2), M7 (2)
-     - x 173.8 to 203.0
+     - x 173.8 to 203.2
    * - Scan
      - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
      - south
-     - M5 (21), M7 (12)
-     - x 171.8 to 211.6
+     - M5 (20), M7 (13)
+     - x 171.8 to 211.5
    * - BIST
      - ``bist_start``, ``bist_done``, ``bist_fail``
      - south
-     - M5 (1), M7 (2)
-     - x 189.3 to 200.3
+     - M5 (2), M7 (1)
+     - x 189.5 to 200.0
 
-The north and south pins keep to the 40 um gap at the centre of their macro
-row. Along the south edge, from west to east, route-2 has ``scan_in[0]`` and
-``scan_in[15:10]``, ``rst_n`` (x 173.8), ``scan_en`` (179.3), ``bist_done``
-and ``bist_fail``, the sixteen ``scan_out`` pins (190.2 to 192.9),
-``axi_rst_n`` (194.4), ``axi_clk`` (196.1), ``bist_start`` (200.3), ``clk``
-(203.0) and ``scan_in[9:1]``.
+Along the south edge, from west to east, signoff-4 has ``scan_in[0]``,
+``scan_in[15:10]``, ``scan_in[1]`` and ``scan_in[2]`` (x 171.8 to 172.2),
+``rst_n`` (173.8), ``scan_en`` (179.3), ``bist_done`` (189.5) and
+``bist_fail`` (190.1), the sixteen ``scan_out`` pins (190.4 to 192.9),
+``axi_rst_n`` (193.6), ``axi_clk`` (195.9), ``bist_start`` (200.0),
+``clk`` (203.2) and ``scan_in[9:3]`` (210.8 to 211.5).
 
 Inside the block, signals use M1 to M7 and the supplies M8 and M9.
 
@@ -102,14 +106,15 @@ Clocks). The top must guarantee:
 - One root for both clocks, a ratio of exactly two and a duty cycle of 50%.
 - Rising edges that reach the two pins together. The constraints take no
   offset between them, so any offset comes out of the crossing slack in the
-  table below, where the hold slack at the fast corner, about 48 ps in each
-  direction, is the smaller figure. The offset at the pins must stay well
-  below that, and the top's own flat timing must show it.
+  table below, where the hold slack at the fast corner (36.4 ps from
+  ``clk`` to ``axi_clk``, 41.3 ps the other way) is the smaller figure. The
+  offset at the pins must stay well below that, and the top's own flat
+  timing must show it.
 - Jitter that fits the 30 ps setup and 8 ps hold uncertainty the block was
   timed with.
 - Edges at the pins no slower than a ``BUFx2_ASAP7_75t_R`` gives, which the
-  constraints assume at every input (21 ps at the ``clk`` pin at the slow
-  corner in signoff-2).
+  constraints assume at every input (a rising edge of up to 17.7 ps at the
+  ``clk`` pin at the slow corner in signoff-4).
 - Both clocks running during either reset, because each reset is registered
   into the other domain.
 - In scan shift, both pins driven with the same 100 MHz clock, in phase.
@@ -128,28 +133,28 @@ edge at about the same time.
      - FF
      - Run
    * - Mean arrival at the ``clk`` registers
-     - 349 ps
-     - 255 ps
-     - 203 ps
-     - signoff-2
+     - 288.3 ps
+     - 219.5 ps
+     - 181.9 ps
+     - signoff-4
    * - Mean arrival at the ``axi_clk`` registers
-     - 367 ps
-     - 274 ps
-     - 219 ps
-     - signoff-2
+     - 290.9 ps
+     - 223.5 ps
+     - 184.7 ps
+     - signoff-4
    * - Clock latency, the sign-off figure
-     - 367 ps
+     - 290.9 ps
      -
      -
-     - signoff-2
+     - signoff-4
    * - Port registers from the mean, ``clk`` and ``axi_clk``
-     - 20.5 ps, 3.4 ps
-     - 15.5 ps, 2.4 ps
-     - 13.3 ps, 2.5 ps
-     - signoff-2
+     - 22.3 ps, 2.3 ps
+     - 18.4 ps, 1.9 ps
+     - 16.1 ps, 2.6 ps
+     - signoff-4
 
-The same run gives 45 ps of skew between the registers and a clock-pin
-transition of 32 ps at TT.
+The same run gives 38.2 ps of skew between the registers, and a worst
+transition of 34.2 ps at a register's clock pin at TT.
 
 Slack of the paths between the domains, functional mode:
 
@@ -161,19 +166,30 @@ Slack of the paths between the domains, functional mode:
      - Hold slack, FF
      - Run
    * - ``axi_clk`` to ``clk``
-     - +208.8 ps
-     - +48.7 ps
-     - signoff-2
+     - at least +147.5 ps
+     - +41.3 ps
+     - signoff-4
    * - ``clk`` to ``axi_clk``
-     - +287.2 ps
-     - +48.0 ps
-     - signoff-2
+     - +309.5 ps
+     - +36.4 ps
+     - signoff-4
+
+Sign-off's timing keeps only the worst path into each endpoint, and the
+table gives the worst of those that run from a register of one domain to a
+register of the other. Where an endpoint's worst path comes from elsewhere,
+its crossing path is hidden, but has at least as much slack. For hold, each
+such endpoint either has more slack than its row shows or has no register
+of the other domain behind it, so the hold figures are exact. For setup,
+the worst path into ``u_regs.state[0]`` comes from ``rst_n`` with
++147.5 ps, and the path from ``axi_clk`` into that register is only known
+to be no worse. The worst crossing path that sign-off lists from
+``axi_clk`` to ``clk`` has +375.6 ps, into ``u_regs.cmd_wdata[31]``.
 
 If ``axi_clk`` reaches its pin later than ``clk``, the hold slack from
 ``clk`` to ``axi_clk`` shrinks by the offset, and if it comes earlier, the
 hold slack the other way shrinks. The scan path through the lockup latch
-into the ``clk`` flops has +47.8 ps of hold at FF (signoff-2) and behaves
-like the first row.
+into the ``clk`` flops has +44.7 ps of hold at FF in the functional mode's
+timing (signoff-4) and behaves like the first row.
 
 Port timing
 -----------
@@ -232,15 +248,24 @@ flight is given in the interface specification, section Resets.
 Scan
 ----
 
-Scan has 16 chains, which route-2 stitched with 855 or 856 flops each. The
-chains start at ``scan_in[i]`` and end at ``scan_out[i]``, each behind a
-buffer at its pin. Every flop in a chain is a scan flop with an inverting
-output, so a bit is inverted once for every flop it passes. The chain
-listing that the scan stage writes gives each chain's flops in shift order,
-which the pattern generator needs. The lockup latch is not inverting.
+Scan has 16 chains of 855 or 856 flops each (signoff-4). The chains start
+at ``scan_in[i]`` and end at ``scan_out[i]``, each behind a buffer at its
+pin. Every flop in a chain is a scan flop with an inverting output, so a
+bit is inverted once for every flop it passes. The lockup latch is not
+inverting.
+
+The chains are stitched by location after the first placement, and
+stitched again once the clock tree is built, in the tree's order, so that
+neighbours in a chain mostly hang on one leaf of the tree (11,559 of 13,676
+links in signoff-4). The order of the flops in a chain is therefore set at
+the clock tree stage and can change with every build. The listing that the
+scan stage writes after placement no longer gives the final order. The
+pattern generator must take the order from the final netlist, by tracing
+each chain from ``scan_out[i]`` back through the scan inputs, as
+``scripts/check_scan.py`` does for the scan shift simulation.
 
 Chain 9 holds the 93 ``axi_clk`` flops first, then the lockup latch
-(``scan_lockup_9``), then 763 ``clk`` flops (route-2). The latch is
+(``scan_lockup_9``), then 763 ``clk`` flops (signoff-4). The latch is
 transparent while ``axi_clk`` is low, so the ``clk`` flop behind it can't
 catch a bit early, provided the two clocks run in phase during shift.
 
@@ -254,7 +279,7 @@ low, and the functional mode's timing covers it.
 
 ``scan_en`` drives the scan enable of every flop and the test enable of
 every clock gate through a buffer tree of four levels (293 buffers in
-route-2). Its own transitions are not timed by sign-off (see Constraints,
+signoff-4). Its own transitions are not timed by sign-off (see Constraints,
 section Case analysis). The test program should change it with the clocks
 stopped, or at least one shift period before the next edge. The SRAM contents are undefined after a scan test.
 
@@ -273,7 +298,7 @@ low. A start first drains the datapath, then clears it and clears
 start or ``rst_n``. ``bist_fail`` is valid while ``bist_done`` is high and
 shows whether any macro failed. The per-macro result (``BIST_FAIL``) and the
 run's length (``BIST_CYCLES``) are read over AXI4-Lite. The run took 2,566
-``clk`` cycles in the testbench (run ``bist`` in signoff-2), against the
+``clk`` cycles in the testbench (run ``bist`` in signoff-4), against the
 specification's limit of 8,000. The register map and the sequence are in
 the interface specification, section Memory BIST.
 
@@ -317,9 +342,9 @@ Below the mesh, M5 straps (0.12 um wide, 5.4 um pitch) and M6 straps
 (0.288 um, 10.8 um) feed the rows and the macros' M4 supply pins, and the
 M1 and M2 rails follow the rows. These are internal to the block.
 
-The block draws an estimated 148.7 mW on the workload run, 134.4 mW of it
-in the macros, which is about 212 mA at the typical corner's 0.70 V
-(signoff-2).
+The block draws an estimated 149.5 mW on the workload run, 134.4 mW of it
+in the macros and 8.4 mW in the clock network, which is about 214 mA at the
+typical corner's 0.70 V (signoff-4).
 
 Sign-off's static IR analysis feeds each net at every one of its M9 pin
 shapes as an ideal supply. The top must therefore connect every M9 strap,
@@ -340,15 +365,15 @@ much of it:
      - 2.18% (15.3 mV)
      - 3% (21.0 mV)
      - 0.82% (5.7 mV)
-     - signoff-2
+     - signoff-4
    * - VSS
      - 1.71% (12.0 mV)
      - 3% (21.0 mV)
      - 1.29% (9.0 mV)
-     - signoff-2
+     - signoff-4
 
 The worst point on both rails lies at the beam table macro near the
-south-west corner (x 25.5, y 13.0 um).
+south-west corner (x 25.5 um, y 13.0 um on VDD and y 12.6 um on VSS).
 
 Views
 -----
@@ -383,30 +408,37 @@ Figures and how far they hold
      - counted, changes a little with each synthesis
    * - Cells after synthesis
      - 59,437
-     - signoff-2
+     - signoff-4
+     - counted
+   * - Cells in the final layout (no fill, taps or macros)
+     - 69,741
+     - signoff-4
      - counted
    * - Cell area, utilization (fill excluded)
-     - 11,100 um2, 53.5%
-     - signoff-2
+     - 10,972 um2, 53.4%
+     - signoff-4
      - measured on the final layout
    * - Worst setup slack (func and bist, SS)
-     - +30.2 ps
-     - signoff-2
+     - +26.6 ps
+     - signoff-4
      - paths through the SRAMs are estimates
-   * - Worst hold slack (FF)
-     - +6.5 ps
-     - signoff-2
+   * - Worst hold slack (FF, every mode)
+     - +9.5 ps
+     - signoff-4
      - as above
 
 The power and IR figures under Power are estimates. The macros' power
 is only what their typical-only view and the specification's 4 mW and 2 mW
 per active macro give. The activity comes from the workload run without cell
 delays, so glitch power is left out. The analysis runs at the typical
-corner with ideal supplies at the M9 pins, as above. The cell counts are
-counts of the synthesized netlist, against the specification's planned
-50,000, and the layout adds taps, buffers and fill to them.
+corner with ideal supplies at the M9 pins, as above. The synthesized cell
+counts stand against the specification's planned 50,000, and the layout
+adds hold, clock and scan buffers to them, and taps and fill.
 
-The block is not signed off. The last whole sign-off run, signoff-2, failed
-two checks for entries missing from the sign-off configuration. These have
-since been added, and those two checks pass on the same layout, but no whole
-run has been made since.
+The block is signed off. The release run signoff-4 rebuilt it from a clean
+checkout of commit 4441657 and gave SIGNOFF PASS with 28 checks passed
+(frozen, antenna, rebuilt, levels, faults and record do not apply to this
+block). The project's own checks in the same run passed as well: the
+four-state check after reset, the scan shift simulation through every
+chain, the BIST acceptance on the RTL and on the final netlist, and the
+scan, SLVT, utilization and pin checks.

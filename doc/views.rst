@@ -5,7 +5,9 @@ The SoC top takes ``vox`` as one hard block, and gets it as the six views
 below. ``make views`` writes them from the final layout in
 ``build/flow/final/`` into ``build/views/`` and reads each one back once
 before it is handed over. The views are build results and are not
-committed. The figures on this page come from the layout of commit c5733fc.
+committed. ``make signoff`` builds them too, after the sign-off run. The
+figures on this page come from the release run signoff-4 on commit 4441657,
+unless they name another layout.
 
 .. list-table::
    :header-rows: 1
@@ -61,8 +63,8 @@ which stay with the tools and are named by ``VIEWS_TIMER``.
 and leave their figures in ``check/``. ``make views-check`` makes the
 same views and read-back, without the GDS.
 
-The steps and their times on 4 threads, with the layout already built and
-other jobs sharing the machine:
+The steps and their times in signoff-4, with ``VIEWS_THREADS`` at 4 and
+the layout already built:
 
 .. list-table::
    :header-rows: 1
@@ -72,24 +74,25 @@ other jobs sharing the machine:
      - Time
    * - Liberty, SPEF and LEF at SS
      - router
-     - 18 s
+     - 7 s
    * - Liberty and SPEF at FF
      - router
-     - 16 s
+     - 7 s
    * - SDC of ``func``, ``shift`` and ``bist``
      - router, one each
-     - 7 s each
+     - 3 s each
    * - LEF against the DEF
      - Python
-     - 2 s
+     - not timed
    * - Flat timing at SS and FF
      - OpenSTA, one each
-     - 64 and 65 s
+     - 29 and 30 s
    * - Model against flat timing at SS and FF
      - OpenSTA, one each
-     - 9 s each
+     - 4 and 5 s
 
-The whole target took 3 min 24 s.
+The timed steps add up to 91 s. The copy of the GDS and the LEF check come
+on top.
 
 LEF abstract
 ------------
@@ -125,9 +128,9 @@ any writer.
 
 The router's timer normally adds delay where several inputs of a gate
 switch together, which sign-off's OpenSTA does not. The timer settings in
-``VIEWS_TIMER`` switch that off. Written with the default, the model read
-13.1 ps less setup slack on the point input at SS than flat timing, and
-the read-back failed on it.
+``VIEWS_TIMER`` switch that off. Written with the default on the layout of
+commit c5733fc, the model read 13.1 ps less setup slack on the point input
+at SS than flat timing, and the read-back failed on it.
 
 A model holds:
 
@@ -172,21 +175,21 @@ both corners loaded, and the arrivals below include the 5% derate and a
      - FF early
      - FF late
    * - ``clk``
-     - ``u_enc.u_wgt_mem.rdata[58]``
-     - 252.0 ps
-     - 293.5 ps
-     - 159.4 ps
-     - 183.9 ps
+     - ``u_scat.u_out.bev_data[77]``
+     - 265.4 ps
+     - 306.5 ps
+     - 166.5 ps
+     - 191.0 ps
    * - ``axi_clk``
-     - ``u_axi.s_axi_bresp[1]``
-     - 262.4 ps
-     - 301.4 ps
-     - 165.4 ps
-     - 189.7 ps
+     - ``u_axi.req_wdata[2]``
+     - 263.4 ps
+     - 301.6 ps
+     - 165.1 ps
+     - 188.5 ps
 
-For example, ``pt_valid`` gets a maximum input delay of 450 + 293.5 =
-743.5 ps and a minimum of 252.0 ps at SS, and ``pt_ready`` a maximum output
-delay of 450 - 293.5 = 156.5 ps and a minimum of -252.0 ps.
+For example, ``pt_valid`` gets a maximum input delay of 450 + 306.5 =
+756.5 ps and a minimum of 265.4 ps at SS, and ``pt_ready`` a maximum output
+delay of 450 - 306.5 = 143.5 ps and a minimum of -265.4 ps.
 ``flow/views_model.tcl`` sets up its wrapper in exactly this way.
 
 Parasitics
@@ -195,11 +198,12 @@ Parasitics
 The SPEF comes from the router's extraction with the platform's
 ``rcx_patterns.rules``, after the platform's RC script and the M8 and M9
 resistances of ``upper_layer_rc`` in ``flow/settings.tcl``, as in the
-finish stage. It holds 73,488 signal nets with their coupling
+finish stage. It holds 74,781 signal nets with their coupling
 capacitances, and no supply nets. The rules file declares a single model
 (``DensityRate 1``), one typical interconnect corner, so the FF file
 carries the same wires as the SS file. The two agree in every net's total
-capacitance, and differ only in how a few resistors are split in 70 nets.
+capacitance, and differ only in 57 nets, where a few resistors and node
+capacitances are split differently or differ in their last digit.
 
 Netlist
 -------
@@ -247,6 +251,8 @@ obstructed over the whole block.
      - 355: 50 west, 155 east, 110 north, 40 south, all matching
    * - Layers of the signal pins
      - M4 120, M5 88, M6 85, M7 62
+   * - Die
+     - 383.4 x 193.86 um, matching
    * - Supply pins
      - ``VDD`` and ``VSS`` on M8 and M9, matching
    * - Obstructions
@@ -269,22 +275,27 @@ failed the read-back.
      - ``clk``
      - ``axi_clk``
    * - Setup, SS
-     - +31.7 ps
-     - +170.8 ps
+     - +28.7 ps
+     - +235.3 ps
    * - Hold, SS
-     - +24.8 ps
+     - +24.0 ps
      - +37.3 ps
    * - Setup, FF
-     - +161.6 ps
-     - +309.5 ps
+     - +155.4 ps
+     - +340.4 ps
    * - Hold, FF
-     - +9.8 ps
-     - +12.2 ps
+     - +9.7 ps
+     - +14.5 ps
 
-At each corner, 78 drivers have no parasitics. None of them has a load.
-They are 77 unused ``CON`` outputs of full adders and one inverter whose
-output goes nowhere. The read-back fails on a driver with loads and no
-parasitics, as it did when three nets were taken out of the SPEF.
+The ``axi_clk`` setup figures are paths from ports timed on ``clk`` into
+the AXI4-Lite slave: from ``scan_in[9]`` into the first flop of chain 9 at
+SS, and from ``rst_n`` into the register that takes it at FF.
+
+At each corner, 79 drivers have no parasitics. None of them has a load.
+They are 76 unused ``CON`` outputs of full adders and three inverters
+(``rebuffer2523``, ``rebuffer6290`` and ``rebuffer6333``) whose outputs go
+nowhere. The read-back fails on a driver with loads and no parasitics, as
+it did when three nets were taken out of the SPEF.
 
 The model check places ``vox`` alone in a wrapper, applies ``vox_func.sdc``
 with the port delays moved to the clock pins as described above, and
@@ -307,79 +318,81 @@ layout. The check fails beyond 5 ps (``VIEWS_TOLERANCE``).
      - FF difference
    * - Point
      - setup
-     - 129.35
-     - 129.25
-     - -0.10
-     - 316.49
-     - 316.52
+     - 152.61
+     - 152.60
+     - -0.01
+     - 324.54
+     - 324.57
      - +0.03
    * - Point
      - hold
-     - 90.96
-     - 91.02
-     - +0.06
-     - 31.35
-     - 31.31
-     - -0.04
+     - 105.29
+     - 105.28
+     - -0.01
+     - 30.44
+     - 30.41
+     - -0.03
    * - Scatter
      - setup
-     - 31.65
-     - 31.44
-     - -0.21
-     - 161.56
-     - 161.54
-     - -0.02
-   * - Scatter
-     - hold
-     - 95.88
-     - 95.96
-     - +0.08
-     - 43.23
-     - 43.19
-     - -0.04
-   * - AXI4-Lite
-     - setup
-     - 749.58
-     - 748.65
-     - -0.93
-     - 965.45
-     - 965.43
-     - -0.02
-   * - AXI4-Lite
-     - hold
-     - 45.86
-     - 45.74
-     - -0.12
-     - 12.15
-     - 12.11
-     - -0.04
-   * - Control
-     - setup
-     - 75.53
-     - 75.54
+     - 28.67
+     - 28.68
      - +0.01
-     - 229.84
-     - 229.88
-     - +0.04
+     - 155.42
+     - 155.48
+     - +0.06
+   * - Scatter
+     - hold
+     - 78.73
+     - 78.81
+     - +0.08
+     - 34.90
+     - 34.79
+     - -0.11
+   * - AXI4-Lite
+     - setup
+     - 754.47
+     - 754.43
+     - -0.04
+     - 964.96
+     - 964.95
+     - -0.01
+   * - AXI4-Lite
+     - hold
+     - 48.03
+     - 47.87
+     - -0.16
+     - 16.30
+     - 16.26
+     - -0.04
+   * - Control
+     - setup
+     - 73.09
+     - 73.20
+     - +0.11
+     - 229.20
+     - 229.16
+     - -0.04
    * - Control
      - hold
-     - 57.27
-     - 57.32
-     - +0.05
-     - 21.46
-     - 21.46
-     - 0.00
+     - 65.92
+     - 65.73
+     - -0.19
+     - 26.81
+     - 26.82
+     - +0.01
 
-Slacks are in ps. The largest gap, 0.93 ps, is on ``s_axi_rdata[29]``, an
-output that the model reads slightly slower than the layout.
+Slacks are in ps. The largest gap, 0.19 ps, is on the control pins' hold
+at SS, where the worst flat path runs from ``rst_n`` into
+``u_axi.clk_rst_n_q`` and the model reads 0.19 ps less slack than the
+layout.
 
-No whole sign-off run exists on this layout yet. On the layout of commit
-e4bd89e, flat timing of that layout's views gave +29.6 ps of setup at SS
-from ``bev_ready`` and +8.0 ps of hold at FF into ``u_axi.req_wdata[8]``,
-where sign-off run signoff-2 gave +30.2 ps and +6.5 ps on the same paths.
-The two differ in the extraction, which sign-off does itself, in the
-reference register, which sign-off picks at each corner, and in sign-off's
-own copy of the kit's sequential Liberty.
+Sign-off timed the same layout in signoff-4. Flat timing of the views gives
++28.7 ps of setup at SS from ``bev_ready`` into ``u_scat.u_out.occupied[0]``
+and +9.7 ps of hold at FF into ``u_enc.u_feature.features[146]``, where
+sign-off gave +26.6 ps and +9.8 ps on the same paths. The two differ in the
+extraction, which sign-off does itself, in the reference register, which
+sign-off picks at each corner, and in sign-off's own copy of the kit's
+sequential Liberty.
 
 What the views leave out
 ------------------------
@@ -388,8 +401,8 @@ What the views leave out
   a 10% derate. Every figure above for a path through a macro is an
   estimate, in the model as in flat timing.
 - The Liberty models cover the functional mode only. They hold no paths
-  inside the block, no power and no crosstalk, and their area is the cells'
-  37,367 um2, not the die's 74,326 um2.
+  inside the block, no power and no crosstalk, and their area is
+  37,459 um2, not the die's 74,326 um2.
 - Both SPEF files hold the one typical interconnect corner of the
   extraction rules, with no worst or best wire corner.
 - The LEF has no antenna figures, since the kit's technology LEF states no

@@ -212,8 +212,8 @@ the cells' power from the workload's activity at the typical corner, and
 adds the specification's 4 mW to each 256 x 128 macro and 2 mW to the
 128 x 64 (``macro_mw`` of the locked limits) on top of the macros' Liberty
 power, so it counts the macros high. Under that load the block drops 2.18%
-(15.3 mV) of the 3% the specification allows, at the hot spot between the
-macro rows at x 300 to 340 um. The grid is not weak for the block's share,
+(15.3 mV) of the 3% the specification allows, worst at the beam-table macro
+in the south-west corner (x 25.5, y 13.0 um). The grid is not weak for the block's share,
 so it was left as it is. The top's own drop on its M9 adds to the block's
 figure, which leaves the top 0.8% of the limit; the integration notes say
 so. Sign-off's figure remains the figure of record (2.18%, 15.3 mV, in signoff-4 on the final
