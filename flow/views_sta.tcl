@@ -1,4 +1,4 @@
-# Helpers of the OpenSTA read-back sessions
+# Common procedures of the OpenSTA read-back sessions
 
 # The kit's full adders time SN from their CON output, which OpenSTA reads
 # with a warning for every such group
