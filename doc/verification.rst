@@ -455,6 +455,18 @@ simulation with a nonzero status. ``make bist-accept`` runs it on the RTL,
 and ``make bist-accept BIST_NETLIST=build/flow/final/vox.v`` on the final
 netlist. Logs go to ``build/bist_accept/``.
 
+The run was seen to fail on two bad inputs. A copy of the bench that expects
+each fault on the neighbouring macro ended on the final netlist with exit
+status 1, ``BIST_FAIL 0x00001, expected 0x00002`` and 20 errors, then
+``BIST ACCEPT FAIL``. A copy of the 256 x 128 model without its injection
+ended on the RTL and on the netlist with ``bist_fail 0, expected 1``,
+``BIST_FAIL 0x00000, expected 0x00002`` and 57 errors, then
+``BIST ACCEPT FAIL``.
+
+The figures below are from the release run signoff-4 (``make signoff`` on
+commit 4441657), where ``make own-checks`` ran both; the wall times were
+measured on an earlier layout.
+
 .. list-table::
    :header-rows: 1
 

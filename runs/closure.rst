@@ -136,6 +136,14 @@ clusters of up to 20 within 60 um. The ``axi_clk`` delay chain that joins
 its registers to ``clk``'s mean then shrank by itself from eight to six
 cells.
 
+Four tree-stage trials on the restitched layout led there, each judged by
+the registers' mean arrival at SS in the tree stage's report (353.7 ps with
+the LVT tree and the builder's own clusters). Clusters of up to 20 sinks
+within 60 um gave 344.3 ps and 495 hold buffers; adding a longest way of
+100 um between tree cells gave 350.8 ps, so it was left out; the clusters
+with SLVT cells gave 315.8 ps and 191 hold buffers. With the pin bands
+added, the same tree gave 277.1 ps.
+
 The macro clocks kept their advance only once their buffers were SLVT too.
 With LVT buffers and a 30 um reach to the tree's taps, the two macros at
 the west corners and the first bin-sum macro were clocked 5 to 12 ps after
