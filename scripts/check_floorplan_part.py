@@ -20,6 +20,8 @@ def main():
     parser.add_argument("part", choices=sorted(PARTS))
     parser.add_argument("--def", dest="def_file", required=True, help="placed layout")
     parser.add_argument("--settings", required=True, help="the layout settings (Tcl)")
+    parser.add_argument("--without-fill", action="store_true",
+                        help="leave filler cells out, for a routed and filled layout")
     args = parser.parse_args()
 
     failures = []
@@ -28,13 +30,20 @@ def main():
         settings = floorplan.read_settings(args.settings)
         sizes = floorplan.lef_sizes(floorplan.kit_lefs(settings))
         design = floorplan.read_def(args.def_file)
+        if args.without_fill:
+            fill = [name for name, component in design["components"].items() if component[0].startswith("FILLER")]
+            if not fill:
+                raise floorplan.Unreadable("no filler cells to leave out")
+            for name in fill:
+                del design["components"][name]
         utilization = floorplan.check(design, settings, sizes, failures, notes)
     except floorplan.Unreadable as error:
         print(f"{args.part.upper()} CHECK UNREADABLE: {error}")
         return 2
 
     if args.part == "utilization":
-        print(f"{args.def_file}: standard cells, taps and macros over the core")
+        print(f"{args.def_file}: standard cells, taps and macros over the core"
+              + (", fill left out" if args.without_fill else ""))
         print(f"utilization {utilization:.2f}% (target {float(settings['core_utilization']):.1f}% "
               f"+/- {floorplan.UTILIZATION_TOLERANCE}%)")
     else:
