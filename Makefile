@@ -8,6 +8,7 @@ SHELL := /bin/bash
 
 export FLOW_HOME ?= /opt/orfs/flow
 export FLOW_BUILD := build/flow
+ECO_DIR := build/eco
 PYTHON ?= python3
 OPENROAD ?= openroad
 
@@ -163,17 +164,20 @@ sim:
 	done
 
 # Continuous integration: the function checks of sign-off, the model's own
-# tests, the flow through placement, equivalence of the placed netlist, early
+# tests, the four-state check, the same for the ECO's patched copy, the flow
+# through placement, equivalence of the placed netlist, early
 # sign-off of the placed layout, the floorplan, utilization, pin and SLVT
 # checks, and the scan chains stitched on the placed design. Every step runs,
 # and the last line counts them.
 SIGNOFF ?= signoff
 CI_DIR := build/ci
-CI_STEPS := ci-model ci-function xcheck place lec ci-early check-floorplan check-utilization check-pins check-slvt scan check-scan
+CI_STEPS := ci-model ci-function xcheck ci-eco-function eco-xcheck place lec ci-early check-floorplan check-utilization check-pins check-slvt scan check-scan
 ci-model:
 	$(PYTHON) -m unittest discover -s model
 ci-function:
 	$(SIGNOFF) run signoff/vox.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_DIR)/function
+ci-eco-function: $(ECO_SRC)/design.json
+	$(SIGNOFF) run signoff/vox_eco.toml --only lock,design,bench -j 8 --out $(CI_DIR)/eco-function
 ci-early: $(PLACE_DIR)/vox.def
 	$(SIGNOFF) run signoff/vox.toml --early $(PLACE_DIR)/vox.def --out $(CI_DIR)/early
 test:
@@ -195,8 +199,9 @@ PINS_DEF ?= $(PLACE_DIR)/vox.def
 SCAN_DEF ?= $(FLOW_BUILD)/scan/vox.def
 check-slvt:
 	$(PYTHON) scripts/check_slvt.py $(SLVT_NETLIST)
+UTILIZATION_FLAGS ?=
 check-utilization:
-	$(PYTHON) scripts/check_floorplan_part.py utilization --def $(UTILIZATION_DEF) --settings flow/settings.tcl
+	$(PYTHON) scripts/check_floorplan_part.py utilization --def $(UTILIZATION_DEF) --settings flow/settings.tcl $(UTILIZATION_FLAGS)
 check-pins:
 	$(PYTHON) scripts/check_floorplan_part.py pins --def $(PINS_DEF) --settings flow/settings.tcl
 check-scan:
@@ -205,10 +210,12 @@ check-scan:
 # Four-state reset check of the RTL: from an all-X start, no control output
 # is unknown once both resets have been held for their minimum length
 .PHONY: xcheck
-XCHECK_DIR := build/xcheck
+XCHECK_RTL ?= $(RTL)
+XCHECK_TB ?= tb/vox_xcheck_tb.sv
+XCHECK_DIR ?= build/xcheck
 xcheck:
 	@mkdir -p $(XCHECK_DIR)
-	@timeout 300 $(SIM_RUN) vox_xcheck_tb $(SIM_MODELS) $(RTL) tb/vox_xcheck_tb.sv > $(XCHECK_DIR)/xcheck.log 2>&1; \
+	@timeout 300 $(SIM_RUN) vox_xcheck_tb $(SIM_MODELS) $(XCHECK_RTL) $(XCHECK_TB) > $(XCHECK_DIR)/xcheck.log 2>&1; \
 	    status=$$?; tail -4 $(XCHECK_DIR)/xcheck.log; \
 	    test $$status -eq 0 && grep -q '^XCHECK PASS' $(XCHECK_DIR)/xcheck.log
 
@@ -236,6 +243,7 @@ scan-sim:
 # both to pass: make bist-accept and make bist-accept BIST_NETLIST=$(FINAL_DIR)/vox.v
 .PHONY: bist-accept
 BIST_NETLIST ?=
+BIST_TB ?= tb/vox_bist_tb.sv
 BIST_SEED ?= 1
 BIST_DIR := build/bist_accept/$(if $(BIST_NETLIST),netlist,rtl)
 BIST_NETLIST_MODELS := $(KIT_MODELS) $(BIST_DIR)/kit_vt.v $(filter-out tb/models/kit_cells.sv,$(SIM_MODELS))
@@ -245,7 +253,7 @@ bist-accept:
 ifeq ($(BIST_NETLIST),)
 	@files=$$($(call design_field," ".join(d["files"]))) || exit 1; \
 	start=$$SECONDS; \
-	timeout 900 $(SIM_RUN) vox_bist_tb $(SIM_MODELS) $$files tb/vox_bist_tb.sv +seed=$(BIST_SEED) \
+	timeout 900 $(SIM_RUN) vox_bist_tb $(SIM_MODELS) $$files $(BIST_TB) +seed=$(BIST_SEED) \
 	    > $(BIST_DIR)/bist.log 2>&1; \
 	status=$$?; grep -v '^ *Time:' $(BIST_DIR)/bist.log | tail -30; \
 	echo "bist-accept: RTL, $$((SECONDS - start)) s"; \
@@ -254,7 +262,7 @@ else
 	@test -f $(BIST_NETLIST) || { echo "bist-accept: no netlist $(BIST_NETLIST)"; exit 1; }
 	$(PYTHON) scripts/kit_vt_models.py $(BIST_NETLIST) $(BIST_DIR)/kit_vt.v $(filter-out %/empty.v,$(KIT_MODELS))
 	@start=$$SECONDS; \
-	timeout 900 $(SIM_GATE_RUN) vox_bist_tb $(BIST_NETLIST_MODELS) $(BIST_NETLIST) tb/vox_bist_tb.sv \
+	timeout 900 $(SIM_GATE_RUN) vox_bist_tb $(BIST_NETLIST_MODELS) $(BIST_NETLIST) $(BIST_TB) \
 	    +seed=$(BIST_SEED) > $(BIST_DIR)/bist.log 2>&1; \
 	status=$$?; grep -v '^ *Time:' $(BIST_DIR)/bist.log | tail -30; \
 	echo "bist-accept: $(BIST_NETLIST), $$((SECONDS - start)) s"; \
@@ -264,13 +272,16 @@ endif
 # Hand-off views of the final layout (GDS, LEF, Liberty, netlist, SPEF,
 # SDC) in VIEWS_DIR, each read back once by OpenSTA or a script of ours.
 # The Liberty and SPEF are written one corner a session, the SDC one mode a
-# session.
+# session. They come from the ECO's layout by default; VIEWS_BUILD=$(FLOW_BUILD)
+# takes the base's.
 .PHONY: views views-check
 VIEWS_DIR ?= build/views
+VIEWS_BUILD ?= $(ECO_DIR)
+VIEWS_FINAL = $(VIEWS_BUILD)/final
 VIEWS_THREADS ?= 4
 STA ?= sta
-VIEWS_ENV := VIEWS_DIR=$(VIEWS_DIR) VIEWS_THREADS=$(VIEWS_THREADS) VIEWS_TIMER=$(VIEWS_TIMER)
-VIEWS_WRITER := $(FINAL_DIR)/vox.def flow/settings.tcl flow/load.tcl flow/views.tcl flow/views_libs.tcl tools/tools.mk
+VIEWS_ENV := FLOW_BUILD=$(VIEWS_BUILD) VIEWS_DIR=$(VIEWS_DIR) VIEWS_THREADS=$(VIEWS_THREADS) VIEWS_TIMER=$(VIEWS_TIMER)
+VIEWS_WRITER := $(VIEWS_FINAL)/vox.def flow/settings.tcl flow/load.tcl flow/views.tcl flow/views_libs.tcl tools/tools.mk
 VIEWS_READER := flow/settings.tcl flow/views_libs.tcl flow/views_sta.tcl
 VIEWS_FILES := $(addprefix $(VIEWS_DIR)/,vox.gds vox.lef vox.v vox_SS.lib vox_FF.lib vox_SS.spef vox_FF.spef vox_func.sdc vox_shift.sdc vox_bist.sdc)
 VIEWS_CHECKS := $(addprefix $(VIEWS_DIR)/check/,lef_pins.rpt flat_SS.tsv flat_FF.tsv model_SS.rpt model_FF.rpt)
@@ -280,12 +291,12 @@ views: $(VIEWS_FILES) $(VIEWS_CHECKS)
 views-check: $(VIEWS_CHECKS)
 
 # GDS and netlist as the flow wrote them
-$(VIEWS_DIR)/vox.gds: $(FINAL_DIR)/vox.gds
+$(VIEWS_DIR)/vox.gds: $(VIEWS_FINAL)/vox.gds
 	@mkdir -p $(@D)
 	cp $< $@
-$(VIEWS_DIR)/vox.v: $(FINAL_DIR)/vox.def
+$(VIEWS_DIR)/vox.v: $(VIEWS_FINAL)/vox.def
 	@mkdir -p $(@D)
-	cp $(FINAL_DIR)/vox.v $@
+	cp $(VIEWS_FINAL)/vox.v $@
 
 # Liberty model and SPEF of each corner, and the LEF abstract
 $(VIEWS_DIR)/vox_SS.lib $(VIEWS_DIR)/vox_SS.spef $(VIEWS_DIR)/vox.lef &: $(VIEWS_WRITER) $(VIEWS_TIMER) constraints/vox_views.sdc constraints/vox_func.sdc constraints/vox_clocks.sdc constraints/vox_ports.sdc
@@ -301,9 +312,9 @@ $(VIEWS_DIR)/vox_%.sdc: $(VIEWS_DIR)/vox_SS.spef $(VIEWS_WRITER) constraints/vox
 	$(call run_stage,views_$*,env $(VIEWS_ENV) VIEWS_MODE=$* $(PNR_RUN) flow/views.tcl)
 
 # Read-back: the LEF's pins against the final DEF
-$(VIEWS_DIR)/check/lef_pins.rpt: $(VIEWS_DIR)/vox.lef $(FINAL_DIR)/vox.def scripts/check_lef_pins.py
+$(VIEWS_DIR)/check/lef_pins.rpt: $(VIEWS_DIR)/vox.lef $(VIEWS_FINAL)/vox.def scripts/check_lef_pins.py
 	@mkdir -p $(@D)
-	@$(PYTHON) scripts/check_lef_pins.py --lef $< --def $(FINAL_DIR)/vox.def --obstructed M1,M2,M3,M4,M5,M6,M7 > $@.new; \
+	@$(PYTHON) scripts/check_lef_pins.py --lef $< --def $(VIEWS_FINAL)/vox.def --obstructed M1,M2,M3,M4,M5,M6,M7 > $@.new; \
 	    status=$$?; cat $@.new; test $$status -eq 0 && mv $@.new $@
 
 # Read-back: netlist, SPEF and SDC flat in OpenSTA, then the Liberty model
@@ -315,22 +326,94 @@ $(VIEWS_DIR)/check/model_%.rpt: $(VIEWS_DIR)/check/flat_%.tsv $(VIEWS_DIR)/vox_%
 	$(call run_stage,model_$*,env $(VIEWS_ENV) VIEWS_CORNER=$(call views_corner,$*) $(STA) -no_init -exit flow/views_model.tcl)
 	@cat $@
 
-# Whole sign-off of the routed block, then the project's own checks of the
-# targets that sign-off does not measure, on the final layout, and the
-# hand-off views. The run
-# records its main figures in runs/signoff.csv, to be committed with it.
-.PHONY: signoff own-checks
+# Whole sign-off: the base layout and the ECO's layout, each under its own
+# configuration and side by side, while the project's own checks of the
+# targets that sign-off does not measure run on the ECO's layout and the
+# hand-off views are written from its database. Each sign-off run records its
+# main figures in runs/signoff.csv, to be committed with it.
+.PHONY: signoff signoff-base signoff-eco own-checks own-checks-views
 SIGNOFF_FLAGS ?= -j 6 --record
-signoff: gds
+signoff:
+	$(MAKE) --no-print-directory gds eco-gds
+	$(MAKE) --no-print-directory -k -j 3 --output-sync=target signoff-base signoff-eco own-checks-views
+signoff-base: gds
 	$(SIGNOFF) run signoff/vox.toml $(SIGNOFF_FLAGS) --out build/signoff/vox
+signoff-eco: eco-gds
+	$(SIGNOFF) run signoff/vox_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/vox-eco
+own-checks-views:
 	$(MAKE) --no-print-directory own-checks
-	$(MAKE) --no-print-directory views
-own-checks: gds
-	$(MAKE) --no-print-directory xcheck
-	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FINAL_DIR)/vox.v
-	$(MAKE) --no-print-directory bist-accept
-	$(MAKE) --no-print-directory bist-accept BIST_NETLIST=$(FINAL_DIR)/vox.v
-	$(MAKE) --no-print-directory check-scan SCAN_DEF=$(FINAL_DIR)/vox.def
-	$(MAKE) --no-print-directory check-slvt SLVT_NETLIST=$(FINAL_DIR)/vox.def
-	$(MAKE) --no-print-directory check-utilization
-	$(MAKE) --no-print-directory check-pins PINS_DEF=$(FINAL_DIR)/vox.def
+	$(MAKE) --no-print-directory views VIEWS_THREADS=3
+own-checks: eco-gds
+	$(MAKE) --no-print-directory eco-xcheck
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ECO_FINAL_DIR)/vox.v
+	$(MAKE) --no-print-directory bist-accept DESIGN_JSON=$(ECO_SRC)/design.json BIST_TB=$(ECO_SRC)/tb/vox_bist_tb.sv
+	$(MAKE) --no-print-directory bist-accept BIST_NETLIST=$(ECO_FINAL_DIR)/vox.v BIST_TB=$(ECO_SRC)/tb/vox_bist_tb.sv
+	$(MAKE) --no-print-directory check-scan SCAN_DEF=$(ECO_FINAL_DIR)/vox.def
+	$(MAKE) --no-print-directory check-slvt SLVT_NETLIST=$(ECO_FINAL_DIR)/vox.def
+	$(MAKE) --no-print-directory check-utilization UTILIZATION_DEF=$(ECO_FINAL_DIR)/vox.def UTILIZATION_FLAGS=--without-fill
+	$(MAKE) --no-print-directory check-pins PINS_DEF=$(ECO_FINAL_DIR)/vox.def
+
+# ECO: the patches in eco/ applied, in name order, to a copy of the RTL and
+# the bench in ECO_SRC. The copy's design.json names the patched files and
+# keeps every other path.
+.PHONY: eco-src eco-xcheck eco-sim
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
+$(ECO_SRC)/inputs.sha256: $(RTL) $(wildcard tb/*.sv tb/models/*.sv) design.json $(ECO_PATCHES) scripts/eco_design.py FORCE
+	$(stamp)
+$(ECO_SRC)/design.json: $(ECO_SRC)/inputs.sha256
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
+	$(PYTHON) scripts/eco_design.py design.json $(ECO_SRC) > $@
+$(ECO_RTL): $(ECO_SRC)/design.json
+eco-src: $(ECO_SRC)/design.json
+
+# Four-state reset check and the testbench runs on the patched copy
+eco-xcheck: $(ECO_SRC)/design.json
+	$(MAKE) --no-print-directory xcheck XCHECK_RTL="$(ECO_RTL)" XCHECK_TB=$(ECO_SRC)/tb/vox_xcheck_tb.sv XCHECK_DIR=$(ECO_DIR)/xcheck
+eco-sim: $(ECO_SRC)/design.json
+	$(MAKE) --no-print-directory sim DESIGN_JSON=$(ECO_SRC)/design.json SIM_MODELS="$(addprefix $(ECO_SRC)/,$(SIM_MODELS))"
+
+# Synthesis of the patched copy, with the base's script and constraints
+.PHONY: eco eco-synth eco-cone eco-gds
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+$(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_RTL) constraints/vox_func.sdc constraints/vox_clocks.sdc constraints/vox_ports.sdc tools/synth.tcl tools/tools.mk FORCE
+	$(stamp)
+$(ECO_SYNTH_DIR)/vox_synth.v: $(ECO_SYNTH_DIR)/inputs.sha256
+	$(call run_stage,synth,$(SYNTH_RUN) $(ECO_SYNTH_DIR) constraints/vox_func.sdc $(ECO_RTL))
+eco-synth: $(ECO_SYNTH_DIR)/vox_synth.v
+	@cat $(ECO_SYNTH_DIR)/units.rpt
+
+# The registers whose next state the patch changes, found by simulating both
+# synthesized netlists, and their new cones mapped onto the base layout's
+# netlist. New cells and nets take the first patch's name as their prefix.
+ECO_CONE_DIR := $(ECO_DIR)/cone
+ECO_PREFIX ?= $(subst -,_,$(basename $(notdir $(firstword $(ECO_PATCHES)))))_
+KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ECO_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(KIT_LIB_DIR)/asap7sc7p5t_$(group))) \
+    $(KIT_LIB_DIR)/fakeram_256x128.lib $(KIT_LIB_DIR)/fakeram7_128x64.lib
+$(ECO_CONE_DIR)/edits.tsv: $(SYNTH_DIR)/vox_synth.v $(ECO_SYNTH_DIR)/vox_synth.v $(FINAL_DIR)/vox.def scripts/eco_cone.py
+	@mkdir -p $(@D)
+	$(call run_stage,cone,$(PYTHON) scripts/eco_cone.py --base $(SYNTH_DIR)/vox_synth.v --patched $(ECO_SYNTH_DIR)/vox_synth.v \
+	    --layout $(FINAL_DIR)/vox.v --def $(FINAL_DIR)/vox.def $(addprefix --lib ,$(ECO_LIBS)) --prefix $(ECO_PREFIX) \
+	    --edits $@ --report $(ECO_CONE_DIR)/cone.rpt)
+	@cat $(ECO_CONE_DIR)/cone.rpt
+eco-cone: $(ECO_CONE_DIR)/edits.tsv
+
+# The edits on the base's routed database: new cells placed around the held
+# ones, the touched nets routed again, fill, and the final DEF and netlist
+ECO_FINAL_DIR := $(ECO_DIR)/final
+$(ECO_FINAL_DIR)/inputs.sha256: $(ECO_CONE_DIR)/edits.tsv $(FINAL_DIR)/vox.def $(LAYOUT_COMMON) flow/eco.tcl tools/tools.mk FORCE
+	$(stamp)
+$(ECO_FINAL_DIR)/vox.def: $(ECO_FINAL_DIR)/inputs.sha256
+	$(call run_stage,eco,env ECO_BASE=$(FINAL_DIR) ECO_OUT=$(ECO_FINAL_DIR) ECO_EDITS=$(ECO_CONE_DIR)/edits.tsv $(PNR_RUN) flow/eco.tcl)
+	@cat $(ECO_FINAL_DIR)/summary.rpt
+$(ECO_FINAL_DIR)/vox.v: $(ECO_FINAL_DIR)/vox.def
+	@test -f $@ || { echo "eco: the stage wrote no netlist $@"; exit 1; }
+$(ECO_FINAL_DIR)/vox.gds: $(ECO_FINAL_DIR)/vox.def flow/gds_merge.py flow/settings.tcl
+	$(call run_stage,gds,$(KLAYOUT_PYTHON) flow/gds_merge.py --def $(ECO_FINAL_DIR)/vox.def --settings flow/settings.tcl --out $@)
+eco: $(ECO_FINAL_DIR)/vox.def
+eco-gds: $(ECO_FINAL_DIR)/vox.gds

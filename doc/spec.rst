@@ -392,6 +392,17 @@ lengths follow from that handshake:
   cycle later and clears the acknowledge toggle. Four cycles also give the
   AXI4-Lite interconnect a whole reset of its own channel.
 
+The ``clk`` side keeps the length of ``rst_n`` as a thermometer of three
+bits. At every edge of the reset it shifts in the inverted, registered copy
+of ``rst_n``. That bit is 1 from the second edge on, so the top bit is set by
+the fourth edge and clears the acknowledge toggle at the fifth. After the
+fourth edge every bit of the thermometer came from ``rst_n`` itself, so it is
+known four cycles into a reset even when the registers start unknown, as in
+a four-state simulation. Release 1.1 changes the count from a counter that
+saturated at four, which stayed unknown from an unknown start and then left
+every ``clk``-side access unanswered when ``rst_n`` ended in the same cycle
+as ``axi_rst_n`` or after it.
+
 Every other register of a domain is cleared at the first edge of its reset.
 The outcome of each request in flight is given in the interface
 specification, section Resets.

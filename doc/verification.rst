@@ -393,6 +393,82 @@ kit cells that the RTL instantiates come from ``tb/models/kit_cells.sv``::
 ``+verbose`` prints every beat taken. With
 ``+verilator+error+limit+1000`` a run goes on past its first error.
 
+Four-state reset check
+----------------------
+
+The block has no power-on reset, so after power-up only its two resets bring
+it to a known state. ``vox_xcheck_tb`` in ``tb/vox_xcheck_tb.sv`` checks that
+in a four-state simulation, where every register starts unknown (X), and
+ends with ``XCHECK PASS`` or ``XCHECK FAIL``. ``make xcheck`` runs it on the
+RTL. Release 1.1 extends the bench in the same ECO patch as the RTL fix
+(``eco/reset_thermometer.patch``), and ``make eco-xcheck`` runs that bench on
+the patched copy.
+
+In release 1.1 each case has its own instance of the design, so eleven
+cases start from the unknown state in one run, which takes under a second.
+Both resets are held for exactly their minimum length, ``rst_n`` for 8
+``clk`` cycles and ``axi_rst_n`` for 4 ``axi_clk`` cycles, and each reset pin
+is unknown until its reset is asserted. ``axi_rst_n`` changes only at the
+falling edge of ``clk`` that follows a rising edge of ``axi_clk``, as a
+register on ``axi_clk`` drives it in the SoC. ``rst_n`` can change at any
+falling edge of ``clk``, and the cases release it from 5 ``clk`` cycles
+before ``axi_rst_n`` to 5 cycles after it, one case for each cycle, the same
+cycle included. So ``rst_n`` ends on both phases of ``axi_clk``.
+
+Once both resets have ended, every case runs these checks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Check
+     - Rule
+   * - Control outputs
+     - For 64 ``clk`` cycles, ``pt_ready``, ``bev_valid``, ``bev_last``,
+       every AXI ready and valid, ``bist_done``, ``bist_fail`` and
+       ``scan_out`` are 0 or 1.
+   * - ``clk``-side read
+     - ``BANK_STATUS`` is offered at the first falling edge of ``clk``
+       before a rising edge of ``axi_clk``, once an edge of ``axi_clk`` has
+       sampled both resets high. ``rvalid`` must rise by the fourth rising
+       edge of ``axi_clk`` after the offer, with OKAY and 0x00030104, the
+       register's value after ``rst_n``.
+   * - ``axi_clk``-side read
+     - ``ID`` is read next. ``rvalid`` must rise by the second rising edge
+       of ``axi_clk`` after the offer, with OKAY and 0x564F5801.
+
+A response with an unknown bit in ``rdata`` or ``rresp`` fails. The bounds
+are the handshake's own latency, since the bus, the datapath and BIST are
+idle. The slave takes the address at the first edge of ``axi_clk``, and
+decodes it and toggles the request at the second. The ``clk`` side takes the
+request at the next edge of ``clk`` and toggles the acknowledge at the one
+after, which is the third edge of ``axi_clk``. The slave sees the
+acknowledge and raises ``rvalid`` at the fourth. ``ID`` is answered at the
+decode, on the second edge. For example, where both resets end at 15 ns,
+the ``BANK_STATUS`` read is offered at 18 ns and ``rvalid`` rises at
+24.5 ns.
+
+On the release 1.0 RTL the extended bench fails. After ``make eco-src``,
+``make xcheck XCHECK_TB=build/eco/src/tb/vox_xcheck_tb.sv`` runs it on the
+unpatched RTL and ends with ``XCHECK FAIL: 6 of 11 cases, 0 unknown control
+outputs, 12 reads missed or wrong``. The failing cases are the same cycle
+and the five in which ``axi_rst_n`` ends first. In each, ``BANK_STATUS`` is
+taken and never answered, and the slave then never takes the ``ID`` read.
+The old count of the ``rst_n`` length stays unknown through the reset, so
+nothing clears the acknowledge toggle, and the slave cannot tell whether
+its request was answered. Where ``rst_n`` ends first, the ``clk`` side sees
+``axi_rst_n`` still asserted, which clears the toggle, and those five cases
+pass. No control output is unknown in any case, so the check of release
+1.0, which made no access, passed. From any real start state the old
+counter saturated within four cycles, so silicon of release 1.0 does not
+show the fault.
+
+The bench was also seen to fail on the patched RTL with bad copies of
+itself: an expected ``BANK_STATUS`` of 0x00030105 (11 cases), a bound of
+three edges for the ``clk``-side read (11 cases), ``rst_n`` held for 3
+cycles (the case in which ``axi_rst_n`` ends 5 cycles first) and ``rst_n``
+left unknown (11 cases, with unknown control outputs).
+
 BIST acceptance run
 -------------------
 
@@ -485,13 +561,11 @@ measured on an earlier layout.
 
 Some things this run does not show:
 
-- ``axi_rst_n`` is released two ``clk`` cycles after ``rst_n``. When both end
-  in the same cycle from an all-X start, the register block's count of the
-  ``rst_n`` length stays unknown in four-state simulation, the acknowledge
-  toggle is never cleared, and no ``clk``-side access is answered. From any
-  real start state the count saturates within four cycles, so this is a
-  simulation effect, but ``xcheck`` does not catch it because it makes no
-  access.
+- ``axi_rst_n`` is released two ``clk`` cycles after ``rst_n``, so this run
+  shows only that order of release. In release 1.0, a release of both in the
+  same cycle from an all-X start left no ``clk``-side access answered.
+  Release 1.1 fixes that, and the four-state reset check covers every order
+  of release up to five cycles apart (see `Four-state reset check`_).
 - The models inject a stuck read bit at every address. Coupling and address
   faults, which March C- also finds, are not injected.
 - The netlist runs without cell delays, so the BIST paths at 1.0 GHz are
