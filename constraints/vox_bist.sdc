@@ -6,9 +6,8 @@ source constraints/vox_clocks.sdc
 # Scan shift is off while BIST runs, so every scan flop takes its D input.
 set_case_analysis 0 [get_ports scan_en]
 
-# The SRAM wrappers take the BIST controller's requests, so the March paths
-# into the macros and the compares behind them are timed.
-set_case_analysis 1 $bist_select
+# The BIST select is left free, so that both sides of every wrapper's input
+# mux, the compares and the select's own change are timed at 1.0 GHz.
 
 set pt_budget 450
 set bev_budget 650

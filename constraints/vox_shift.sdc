@@ -3,8 +3,8 @@ set core_period 10000
 set axi_period 10000
 source constraints/vox_clocks.sdc
 
-# Every scan flop takes its scan input, and every clock gate is held open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its own change into every scan flop and
+# clock gate is timed at the shift period with the port budget below.
 
 set pt_budget 4000
 set bev_budget 4000

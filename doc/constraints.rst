@@ -3,7 +3,7 @@ Constraints
 
 The block is timed in three modes, and each has its own top file in
 ``constraints/``. A mode file sets the two clock periods, reads
-``vox_clocks.sdc`` for the clocks and the BIST select pin, sets its case
+``vox_clocks.sdc`` for the clocks and the BIST select pin, sets any case
 analysis and its port budgets, and then reads ``vox_ports.sdc`` for drivers,
 loads, derates and port delays. Times are in ps and loads in fF, as the
 ASAP7 libraries give them. Synthesis and the layout stages that time the
@@ -30,14 +30,15 @@ time.
      - ``vox_bist.sdc``
      - 1,000 ps
      - 2,000 ps
-     - ``scan_en`` = 0, BIST select = 1
-     - March C- through the wrappers' BIST port, and the compares
+     - ``scan_en`` = 0
+     - March C- through the wrappers' BIST port, the compares, and the
+       change of the BIST select
    * - ``shift``
      - ``vox_shift.sdc``
      - 10,000 ps
      - 10,000 ps
-     - ``scan_en`` = 1
-     - the scan chains at 100 MHz
+     - none
+     - the scan chains at 100 MHz, and the change of ``scan_en``
 
 A scan capture is a functional cycle with ``scan_en`` low, so the ``func``
 mode covers it at any capture rate up to the functional clocks.
@@ -90,59 +91,97 @@ Case analysis
      - As in ``func``, since BIST runs with scan off.
    * - ``bist``
      - BIST select
-     - 1
-     - The wrappers pass the BIST controller's requests, so the March paths
-       into the macros and the compare behind each read register are timed
-       at 1.0 GHz.
+     - free
+     - Both sides of every wrapper's input mux are timed at 1.0 GHz, the
+       BIST port's March paths as well as the datapath's, and so is the
+       select's own change at the start and end of a run.
    * - ``shift``
      - ``scan_en``
-     - 1
-     - Every scan flop takes its scan input, and every clock gate is held
-       open, since ``scan_en`` is also the gates' test enable. The chains
-       are timed through the scan inputs.
+     - free
+     - The chains are timed through the scan inputs, and the change of
+       ``scan_en`` into the scan enable of every flop and the test enable
+       of every clock gate is timed with the port budget of the mode.
 
 The BIST select is the output pin of one instantiated buffer
 (``u_mbist/u_bist_sel_buf``), so that the constraints can name a pin that
 survives synthesis and layout. ``vox_clocks.sdc`` looks for it under both
 forms of its name, with a dot in the flat layout and with a slash across the
 unit's border in the synthesized netlist, and every layout stage keeps the
-cell. The ``shift`` mode leaves the select free, so both sides of every
-wrapper's input mux are timed there, at 10,000 ps.
+cell. Only ``func`` holds it, and ``shift`` and ``bist`` leave it free.
 
-A pin held constant hides its own transitions, and two signals are held in
-every mode that sign-off times:
+Sign-off therefore times both transitions that a held pin would hide. A
+change of ``scan_en`` is timed in ``shift`` as an input with the mode's
+4,000 ps budget, into 13,693 scan enables of flops and 1,964 test enables
+of clock gates. A change of the BIST select is timed in ``bist`` at
+1.0 GHz, as a one-cycle path from the select register
+(``u_mbist.select``) through the buffer into every wrapper's input mux and
+compare. It reaches all 2,695 input pins of the 20 macros and starts the
+worst setup path of 1,827 of them at SS. The trial timing run on the 1.0
+layout gave these slacks, in ps:
 
-- ``scan_en`` is 0 in ``func`` and ``bist`` and 1 in ``shift``, so no mode
-  times a change of ``scan_en`` itself into the scan flops and clock gates.
-- The BIST select is 0 in ``func`` and 1 in ``bist``, so its change at the
-  start and at the end of a BIST run is timed only in ``shift``, at
-  10,000 ps. In signoff-4 the select register (``u_mbist.select``) starts
-  the worst setup path of 1,827 macro pins in the ``shift`` mode at SS, and
-  reaches no macro pin in the other two.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 8 12 58
 
-The clock tree and routing stages remove both case analyses and time the
-functional clocks with every path of every mode, so these transitions were
-timed and repaired at 1.0 GHz there (``scan_en`` with its 500 ps input
-budget). That is the flow's analysis, not sign-off's. For ``scan_en``, the
-test program should change it with the clocks stopped or at least one
-shift period before the next edge (see Integration notes, section Scan).
+   * - Paths
+     - Corner
+     - Check
+     - Slack
+     - Endpoint
+   * - ``scan_en``, ``shift``
+     - SS
+     - setup
+     - +5,576.6
+     - ``u_bin.clockgate$_6/SE``
+   * - ``scan_en``, ``shift``
+     - SS
+     - hold
+     - +70.5
+     - ``u_enc.mem_rdata[66]$_SDFFE_PN0P_/SE``
+   * - ``scan_en``, ``shift``
+     - FF
+     - setup
+     - +5,731.0
+     - ``u_scat.clockgate$_62/SE``
+   * - ``scan_en``, ``shift``
+     - FF
+     - hold
+     - +36.9
+     - ``u_win.u_ring_mem4.rdata[26]$_DFFE_PP_/SE``
+   * - BIST select, ``bist``
+     - SS
+     - setup
+     - +149.0
+     - ``u_win.u_ring_mem4.u_macro/addr_in[5]``
+   * - BIST select, ``bist``
+     - SS
+     - hold
+     - +212.0
+     - ``u_win.u_sum_mem2.u_macro/wd_in[65]``
+   * - BIST select, ``bist``
+     - FF
+     - setup
+     - +502.7
+     - ``u_win.u_ring_mem7.u_macro/addr_in[5]``
+   * - BIST select, ``bist``
+     - FF
+     - hold
+     - +95.4
+     - ``u_win.u_sum_mem2.u_macro/wd_in[65]``
 
-For the BIST select, the RTL makes the change harmless in the cycle in which
-it happens. At the start, the select rises at the edge at which the
-controller enters March, and the BIST port's chip enable follows one cycle
-later, because it is registered from the controller's state. In that first
-cycle a macro sees the datapath's last request or no request, and any word
-that it writes is written again by March's first element before any read.
-At the end, the select falls four cycles after the last BIST request, at
-the same edge as the controller's running flag. The register block can load
-a memory request at the next edge at the earliest, and the unit that owns
-the macro registers it one edge later, so the chip enable is low on both
-sides of the mux for at least two cycles while the select settles.
-This argument has no formal proof and no testbench assertion. The
-testbench's BIST run moves a window read across the end of a run, one cycle
-earlier at each try, until it is carried out between two runs (Verification,
-section Runs). That exercises the end of a run, but in simulation without
-delays only.
+The worst hold of ``scan_en`` into a clock gate is +78.6 ps at FF
+(``u_enc.clockgate$_731/SE``). No pin of the enable's buffer tree is over
+its slew or capacitance limit. The select's paths meet 1.0 GHz with margin,
+so no multicycle path is needed. Its slacks into the macros are estimates,
+as for every path that touches them (see Derates).
+
+The test program must change ``scan_en`` within 4,000 ps after a clock
+edge, never before it, and must leave at least 10,000 ps from that edge to
+the next one, whether that is a shift or a capture edge. That is the window
+that sign-off proves. The clock tree and routing stages drop both case
+analyses and repair these paths at 1.0 GHz as well (``scan_en`` with its
+500 ps budget). For ``scan_en`` that is the flow's analysis only, and a
+change at that rate is not signed off.
 
 Exceptions
 ----------
@@ -151,9 +190,10 @@ The constraints hold no ``set_false_path``, ``set_multicycle_path``,
 ``set_clock_groups``, ``set_max_delay``, ``set_min_delay`` or
 ``set_disable_timing``. Every path inside a clock and between the two
 clocks is timed as a one-cycle path, so no false or multicycle path needs a
-proof. Sign-off counts the five case analysis lines above as the block's
-exceptions, each with its comment, and no endpoint is excepted (signoff-4:
-5 exceptions, 0 excepted endpoints).
+proof. Sign-off counts the three rows of the case analysis table that hold
+a pin as the block's exceptions, each with its comment, and no endpoint is
+excepted (the trial timing run on the 1.0 layout: 3 exceptions, 0 excepted
+endpoints).
 
 Derates
 -------

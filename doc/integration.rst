@@ -279,9 +279,11 @@ low, and the functional mode's timing covers it.
 
 ``scan_en`` drives the scan enable of every flop and the test enable of
 every clock gate through a buffer tree of four levels (293 buffers in
-signoff-4). Its own transitions are not timed by sign-off (see Constraints,
-section Case analysis). The test program should change it with the clocks
-stopped, or at least one shift period before the next edge. The SRAM contents are undefined after a scan test.
+signoff-4). Sign-off times its change in the ``shift`` mode, as an input
+with a 4,000 ps budget (see Constraints, section Case analysis). The test
+program must therefore change it within 4,000 ps after a clock edge and
+leave at least one shift period, 10,000 ps, from that edge to the next
+shift or capture edge. The SRAM contents are undefined after a scan test.
 
 Memory BIST
 -----------

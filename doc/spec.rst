@@ -417,10 +417,10 @@ specification, section Resets.
      - ``scan_en`` = 0, BIST select = 0
      - 1.0 and 2.0 ns
    * - ``shift``
-     - ``scan_en`` = 1
+     - none, so the change of ``scan_en`` is timed
      - both 10 ns
    * - ``bist``
-     - ``scan_en`` = 0, BIST select = 1
+     - ``scan_en`` = 0, so the change of the BIST select is timed
      - 1.0 and 2.0 ns
 
 The BIST select is the output of one instantiated buffer cell
