@@ -328,21 +328,25 @@ $(VIEWS_DIR)/check/model_%.rpt: $(VIEWS_DIR)/check/flat_%.tsv $(VIEWS_DIR)/vox_%
 
 # Whole sign-off: the base layout and the ECO's layout, each under its own
 # configuration and side by side, while the project's own checks of the
-# targets that sign-off does not measure run on the ECO's layout and the
-# hand-off views are written from its database. Each sign-off run records its
-# main figures in runs/signoff.csv, to be committed with it.
-.PHONY: signoff signoff-base signoff-eco own-checks own-checks-views
+# targets that sign-off does not measure run on the ECO's layout; then the
+# hand-off views from the ECO's database. Each sign-off run records its main
+# figures in runs/signoff.csv, to be committed with it.
+# The side-by-side runs have no prerequisites of their own, so that only one
+# make at a time looks at the stages' input hashes.
+.PHONY: signoff signoff-base signoff-eco signoff-base-run signoff-eco-run own-checks
 SIGNOFF_FLAGS ?= -j 6 --record
 signoff:
 	$(MAKE) --no-print-directory gds eco-gds
-	$(MAKE) --no-print-directory -k -j 3 --output-sync=target signoff-base signoff-eco own-checks-views
+	$(MAKE) --no-print-directory -k -j 3 --output-sync=target signoff-base-run signoff-eco-run own-checks
+	$(MAKE) --no-print-directory views
 signoff-base: gds
-	$(SIGNOFF) run signoff/vox.toml $(SIGNOFF_FLAGS) --out build/signoff/vox
+	$(MAKE) --no-print-directory signoff-base-run
 signoff-eco: eco-gds
+	$(MAKE) --no-print-directory signoff-eco-run
+signoff-base-run:
+	$(SIGNOFF) run signoff/vox.toml $(SIGNOFF_FLAGS) --out build/signoff/vox
+signoff-eco-run:
 	$(SIGNOFF) run signoff/vox_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/vox-eco
-own-checks-views:
-	$(MAKE) --no-print-directory own-checks
-	$(MAKE) --no-print-directory views VIEWS_THREADS=3
 own-checks: eco-gds
 	$(MAKE) --no-print-directory eco-xcheck
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ECO_FINAL_DIR)/vox.v
