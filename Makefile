@@ -9,6 +9,7 @@ SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 export FLOW_BUILD := build/flow
 ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
 PYTHON ?= python3
 OPENROAD ?= openroad
 
@@ -361,7 +362,6 @@ own-checks: eco-gds
 # the bench in ECO_SRC. The copy's design.json names the patched files and
 # keeps every other path.
 .PHONY: eco-src eco-xcheck eco-sim
-ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
 $(ECO_SRC)/inputs.sha256: $(RTL) $(wildcard tb/*.sv tb/models/*.sv) design.json $(ECO_PATCHES) scripts/eco_design.py FORCE
