@@ -10,9 +10,45 @@ along the north and south edges, and the logic fills the channels between
 them (see the specification, section Floorplan, power and clock).
 
 Every figure below names the run it comes from, as listed in the run
-records. A later run replaces a figure by replacing its row. Unless a row
-says otherwise, the figures are from the release run signoff-4, the whole
-sign-off (``make signoff``) from a clean checkout of commit 4441657.
+records. A later run replaces a figure by replacing its row. Figures named
+signoff-4 come from the release run of 1.0, the whole sign-off (``make
+signoff``) from a clean checkout of commit 4441657. They hold for release
+1.1 as well, because its ECO keeps the ports, pins, outline, placement and
+clock tree of that layout, as the frozen check of signoff-5 shows. Figures
+that 1.1 changed name signoff-5, its release run from a clean checkout of
+commit 4d8bb7b.
+
+Release 1.1
+-----------
+
+Release 1.1 is the 1.0 layout with one functional ECO and two changed mode
+constraints. For the top, these views are new and must replace 1.0's: the
+GDS, the netlist, the SPEF at both corners and the Liberty models, all
+written from the ECO's database, and the SDC of the ``shift`` and ``bist``
+modes. The LEF abstract is written again as well, but the pins, the outline
+and the power hookup are unchanged, so the top's floorplan, pin
+assignment, power grid and the wires to the block stay as they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Change
+     - What the top sees
+   * - Reset count ECO
+     - Six gates added and eight removed next to the register block, no cell
+       moved, 21 nets rerouted. No port, pin, flop, scan chain or clock tree
+       cell changed. From any known state the block behaves exactly as in
+       1.0. From an unknown start, as in a chip-level four-state
+       simulation, it now answers every access after the resets in any
+       order of release, where 1.0 hung when ``axi_rst_n`` ended first or in
+       the same cycle as ``rst_n`` (see Resets).
+   * - ``shift`` constraints
+     - ``scan_en`` is free, so its change is timed as an input with the
+       shift budget of 4,000 ps (see Scan).
+   * - ``bist`` constraints
+     - The BIST select is free, so its change at the start and end of a
+       BIST run is timed at 1.0 GHz. The block's ports are timed as before.
 
 Pins
 ----
@@ -212,7 +248,11 @@ from a register on ``clk`` and ``axi_rst_n`` from a register on
 ``axi_clk``, and assert and release each in step with its clock. The block
 has no power-on reset, so its registers start unknown. ``rst_n`` and
 ``axi_rst_n`` must both be asserted after power-up, with both clocks
-running, before the first transfer.
+running, before the first transfer. They may be released in either order
+or together. Up to release 1.0, a four-state simulation that started with
+every register unknown and released ``axi_rst_n`` first or in the same
+cycle as ``rst_n`` left no ``clk``-side access answered. Release 1.1 fixes
+that, and real silicon was never affected.
 
 .. list-table::
    :header-rows: 1
@@ -408,25 +448,25 @@ Figures and how far they hold
      - 59,457
      - freeze
      - counted, changes a little with each synthesis
-   * - Cells after synthesis
-     - 59,437
-     - signoff-4
+   * - Cells after synthesis of the patched RTL
+     - 58,913
+     - signoff-5
      - counted
    * - Cells in the final layout (no fill, taps or macros)
-     - 69,741
-     - signoff-4
-     - counted
+     - 69,739
+     - signoff-5
+     - counted, 69,741 before the ECO
    * - Cell area, utilization (fill excluded)
      - 10,972 um2, 53.4%
-     - signoff-4
+     - signoff-5
      - measured on the final layout
    * - Worst setup slack (func and bist, SS)
      - +26.6 ps
-     - signoff-4
+     - signoff-5
      - paths through the SRAMs are estimates
    * - Worst hold slack (FF, every mode)
      - +9.5 ps
-     - signoff-4
+     - signoff-5
      - as above
 
 The power and IR figures under Power are estimates. The macros' power
@@ -437,10 +477,11 @@ corner with ideal supplies at the M9 pins, as above. The synthesized cell
 counts stand against the specification's planned 50,000, and the layout
 adds hold, clock and scan buffers to them, and taps and fill.
 
-The block is signed off. The release run signoff-4 rebuilt it from a clean
-checkout of commit 4441657 and gave SIGNOFF PASS with 28 checks passed
-(frozen, antenna, rebuilt, levels, faults and record do not apply to this
-block). The project's own checks in the same run passed as well: the
-four-state check after reset, the scan shift simulation through every
-chain, the BIST acceptance on the RTL and on the final netlist, and the
-scan, SLVT, utilization and pin checks.
+The block is signed off. The release run signoff-5 rebuilt it from a clean
+checkout of commit 4d8bb7b and gave SIGNOFF PASS for both configurations,
+the base layout (``signoff/vox.toml``) and the ECO's layout
+(``signoff/vox_eco.toml``, with the frozen check against the base). The
+project's own checks in the same run passed on the ECO's layout: the
+extended four-state check after reset, the scan shift simulation through
+every chain, the BIST acceptance on the patched RTL and on the ECO's
+netlist, and the scan, SLVT, utilization and pin checks.

@@ -2,8 +2,8 @@ Hand-off views
 ==============
 
 The SoC top takes ``vox`` as one hard block, and gets it as the six views
-below. ``make views`` writes them from the final layout in
-``build/flow/final/`` into ``build/views/`` and reads each one back once
+below. ``make views`` writes them from the ECO's final layout in
+``build/eco/final/`` (release 1.0 used ``build/flow/final/``) into ``build/views/`` and reads each one back once
 before it is handed over. The views are build results and are not
 committed. ``make signoff`` builds them too, after the sign-off run. The
 figures on this page come from the release run signoff-4 on commit 4441657,

@@ -10,3 +10,6 @@ signoff-2,e4bd89e,signoff,30.2,0.0,,6.5 FF,0,0,11100,59437,signoff-2.rst
 signoff-3,c31ed8d,signoff,30.2,0.0,,6.5 FF,0,0,11100,59437,signoff-3.rst
 route-3,4441657,final,30.2,0.0,240.1,9.7 FF,0,0,10972,,closure.rst
 signoff-4,4441657,signoff,26.6,0.0,,9.5 FF,0,0,10972,59437,signoff-4.rst
+eco-1,aacb850,signoff,26.6,0.0,,9.5 FF,0,0,10972,58913,eco-1.rst
+signoff-5 vox,4d8bb7b,signoff,26.6,0.0,,9.5 FF,0,0,10972,59437,signoff-5.rst
+signoff-5 vox-eco,4d8bb7b,signoff,26.6,0.0,,9.5 FF,0,0,10972,58913,signoff-5.rst
