@@ -64,7 +64,7 @@ pdn: $(PDN_DIR)/vox.def
 
 # Placement
 PLACE_DIR := $(FLOW_BUILD)/place
-$(PLACE_DIR)/inputs.sha256: $(PDN_DIR)/vox.def $(LAYOUT_COMMON) flow/place.tcl tools/tools.mk FORCE
+$(PLACE_DIR)/inputs.sha256: $(PDN_DIR)/vox.def $(LAYOUT_COMMON) flow/place.tcl flow/spares.tcl tools/tools.mk FORCE
 	$(stamp)
 $(PLACE_DIR)/vox.def: $(PLACE_DIR)/inputs.sha256
 	$(call run_stage,place,$(PNR_RUN) flow/place.tcl)

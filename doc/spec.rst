@@ -479,6 +479,72 @@ the ``clk`` tree's insertion delay at the registers. Port budgets count from
 the mean clock arrival at the registers, so port registers stay within 30 ps
 of that mean and get no early branch.
 
+Spare cells
+~~~~~~~~~~~
+
+Late fixes land in the control logic: the register block, the AXI4-Lite
+slave, the BIST controller and the window control, which together place
+about 22,000 cells over most of the core. To make such a fix in metal alone,
+the base layout carries clusters of spare cells beside those cells. A cluster
+holds 18 gates and flip-flops and one tie cell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Cell
+     - Count
+   * - Inverter
+     - ``INVx2``
+     - 3
+   * - Two-input NAND, NOR
+     - ``NAND2x1``, ``NOR2x1``
+     - 3, 2
+   * - Two-input AND, OR
+     - ``AND2x2``, ``OR2x2``
+     - 2, 2
+   * - Two-input XNOR
+     - ``XNOR2x1``
+     - 1
+   * - AOI21, OAI21, AO22
+     - ``AOI21x1``, ``OAI21x1``, ``AO22x1``
+     - 1 each
+   * - Scan flip-flop
+     - ``SDFHx1``
+     - 2
+   * - Tie low
+     - ``TIELOx1``
+     - 1
+
+All are RVT. The inverters and NANDs come three to a cluster because most
+fixes need an inversion or a NAND, and the AO22 stands in for a mux. A gate
+whose function the mix lacks is made of two spares (an OR3 from two OR2, say).
+
+The core is divided into tiles of 30 um, and every tile that holds at least
+two cells of those units gets a cluster at the unit cell nearest the centroid
+of the tile's unit cells, so that the cluster lies in the rows whatever macro
+the tile touches. Cells within 10 um of a pin band are left out. A unit cell
+that then lies more than 75 um (Manhattan) from every cluster gets a cluster
+of its own. The reach that the floorplan check holds is 90 um, with 15 um left
+for the moves of later stages; a gate of a cone then adds at most about 30 ps
+of wire at SS on M2 and M3.
+
+The share follows from the tiles. The control units fill about 36 tiles, so
+37 clusters of 19 cells make 703 spares, 1.06% of the 66,339 cells placed at
+that stage (fill, taps and macros left out), in line with the usual 1%. Their
+area is about 90 um2.
+
+The spares are inserted after global placement and repair, before detailed
+placement, with every gate input and each flip-flop's data input on the
+cluster's tie net and every gate output open. Gates and tie cells carry
+``dont_touch``, so repair and fill leave them alone. The flip-flops stay
+free, because the clock tree must reach them: each takes the clock of the
+registers in its tile (``axi_clk`` where most of them are AXI4-Lite
+registers, ``clk`` elsewhere). They join the scan chains like every other
+flip-flop, so a spare flip-flop that a fix uses is already scanned and needs
+no new stitch. The chains take 74 more flip-flops and stay within 0.2% of
+each other.
+
 The SLVT share counts standard cells that have a logic function. Taps, fill,
 decap and macros are left out of both the SLVT count and the total.
 

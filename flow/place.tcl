@@ -26,6 +26,10 @@ estimate_parasitics -placement
 buffer_ports
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+
+# Spare cells beside the control units' cells, which repair has moved to
+# where they stay, legalized with the rest
+source flow/spares.tcl
 detailed_placement
 check_placement
 

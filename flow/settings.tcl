@@ -80,6 +80,24 @@ set place_density 0.62
 set setup_margin 10
 set threads 8
 
+# Spare cells
+# Late fixes land in the register bank, the AXI4-Lite port, the BIST
+# controller and the window control, so a cluster of spares goes beside
+# their cells in every tile of the core that holds enough of them. The mix
+# is given as master and count per cluster; the gates' inputs go to the
+# cluster's tie cell.
+set spare_units {u_regs u_axi u_mbist u_win}
+set spare_mix {INVx2_ASAP7_75t_R 3 NAND2x1_ASAP7_75t_R 3 NOR2x1_ASAP7_75t_R 2 AND2x2_ASAP7_75t_R 2 OR2x2_ASAP7_75t_R 2 XNOR2x1_ASAP7_75t_R 1 AOI21x1_ASAP7_75t_R 1 OAI21x1_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 1 SDFHx1_ASAP7_75t_R 2}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_pitch 30
+set spare_min_cells 2
+set spare_pin_clearance 10
+# Largest Manhattan distance in um from a control unit's cell to a spare of
+# each function, and the spares' share of the placed cells in percent
+set spare_reach 90
+set spare_reach_margin 15
+set spare_share {0.7 1.3}
+
 # Scan chains
 # The BIST mode's case analysis names the output of this buffer, which every
 # later stage keeps.

@@ -5,6 +5,7 @@ import argparse
 import os
 import re
 import sys
+from collections import Counter
 from fnmatch import fnmatchcase
 
 # Interfaces by port name, each with the setting that holds its pin band
@@ -30,6 +31,12 @@ SCAN_PASS_THROUGH = [
 ]
 TIE_CELL = re.compile(r"^TIE(HI|LO)")
 OUTPUT_PINS = {"Q", "QN", "Y", "CON", "SN", "GCLK", "H", "L"}
+
+# Spare cells by name, and the cells that do not count as placed logic
+SPARE_NAME = re.compile(r"^spare_(\d+)_(?:(tie)|([a-z]+\d*)_(\d+))$")
+NOT_LOGIC = re.compile(r"^(FILLER|TAPCELL|DECAP|fakeram)")
+SPARE_SETTINGS = ("spare_units", "spare_mix", "spare_tie", "spare_reach", "spare_share")
+LISTED = 5
 
 # A pin shape's corner (x, y) under each DEF orientation
 ORIENTATIONS = {
@@ -106,6 +113,37 @@ def lef_sizes(paths):
     if not sizes:
         raise Unreadable("no cell sizes in the LEF files")
     return sizes
+
+
+def lef_signal_pins(paths, masters):
+    """Direction of every signal pin of the named masters, from the LEF files."""
+    pins = {}
+    supplies = set()
+    for path in paths:
+        name = None
+        pin = None
+        for line in read_text(path).splitlines():
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                name = words[1] if words[1] in masters else None
+                if name:
+                    pins[name] = {}
+            elif not name:
+                continue
+            elif words[:1] == ["PIN"]:
+                pin = words[1]
+            elif words[:1] == ["DIRECTION"] and pin:
+                pins[name][pin] = words[1]
+            elif words[:1] == ["USE"] and pin and words[1] in ("POWER", "GROUND"):
+                supplies.add((name, pin))
+            elif words[:1] == ["END"] and words[1:2] == [pin]:
+                pin = None
+    for name, pin in supplies:
+        pins[name].pop(pin, None)
+    missing = sorted(set(masters) - set(pins))
+    if missing:
+        raise Unreadable(f"no LEF pins for {', '.join(missing)}")
+    return pins
 
 
 def kit_lefs(settings):
@@ -440,6 +478,208 @@ def check_scan(design, failures, notes):
         failures.append(f"scan chain lengths spread {100 * spread:.2f}%, over {100 * SCAN_SPREAD:.0f}%")
 
 
+def spare_function(master):
+    """The function in a spare's name, from its master (NAND2x1_ASAP7_75t_R
+    is nand2, any scan flop is flop)."""
+    if SCAN_FLOP.match(master):
+        return "flop"
+    if TIE_CELL.match(master):
+        return "tie"
+    match = re.match(r"^([A-Z]+\d*)x", master)
+    return match.group(1).lower() if match else None
+
+
+def spare_settings(settings):
+    """Units, mix as master and count, tie master, reach and share range."""
+    missing = [name for name in SPARE_SETTINGS if name not in settings]
+    if missing:
+        raise Unreadable(f"settings: no setting {', '.join(missing)}")
+    units = settings["spare_units"]
+    units = units if isinstance(units, list) else [units]
+
+    words = settings["spare_mix"]
+    words = words if isinstance(words, list) else [words]
+    try:
+        if len(words) % 2:
+            raise ValueError
+        mix = {master: int(count) for master, count in zip(words[::2], words[1::2])}
+    except ValueError:
+        raise Unreadable(f"settings: spare_mix is not pairs of master and count: {' '.join(words)}")
+    if len(mix) != len(words) // 2 or min(mix.values()) < 1:
+        raise Unreadable(f"settings: spare_mix repeats a master or has a count below 1: {' '.join(words)}")
+    unknown = [master for master in mix if spare_function(master) in (None, "tie")]
+    if unknown:
+        raise Unreadable(f"settings: spare_mix has no function name for {', '.join(unknown)}")
+
+    try:
+        reach = float(settings["spare_reach"])
+        low, high = (float(value) for value in settings["spare_share"])
+    except (TypeError, ValueError):
+        raise Unreadable(f"settings: spare_reach {settings['spare_reach']} or spare_share "
+                         f"{settings['spare_share']} is not a distance and a {{min max}} range")
+    tie = settings["spare_tie"]
+    if not isinstance(tie, str) or not TIE_CELL.match(tie):
+        raise Unreadable(f"settings: spare_tie {tie} is not a tie cell")
+    return units, mix, tie, reach, (low, high)
+
+
+def add_listed(failures, messages, more):
+    failures.extend(messages[:LISTED])
+    if len(messages) > LISTED:
+        failures.append(f"{len(messages) - LISTED} more {more}")
+
+
+def check_spares(design, settings, sizes, lefs, failures, notes, tied=True):
+    """Holds the spare clusters to the mix, the share and the reach, and,
+    where tied, their gates and flops to the tie nets of the base layout."""
+    units, mix, tie_master, reach, (share_low, share_high) = spare_settings(settings)
+    components = design["components"]
+    functions = Counter(spare_function(master) for master in mix)
+    shared = [function for function, masters in functions.items() if masters > 1]
+    if shared:
+        failures.append(f"settings: spare_mix gives {', '.join(shared)} more than one master, so names would repeat")
+
+    # Spares by cluster
+    clusters = {}
+    unnamed = []
+    mismatched = []
+    for name, (master, _, _, _, _) in components.items():
+        if not name.startswith("spare_"):
+            continue
+        match = SPARE_NAME.match(name)
+        if not match:
+            unnamed.append(f"{name}: name is not spare_<cluster>_<function>_<index> or spare_<cluster>_tie")
+            continue
+        cluster, tie, function, index = match.groups()
+        function = tie or function
+        if spare_function(master) != function:
+            mismatched.append(f"{name}: master {master} does not match the function {function}")
+        clusters.setdefault(int(cluster), []).append((name, master, function, int(index or 0)))
+    add_listed(failures, unnamed, "spares with a name that does not parse")
+    add_listed(failures, mismatched, "spares whose master does not match the name")
+    total = len(unnamed) + sum(len(members) for members in clusters.values())
+    if not clusters:
+        failures.append("no spare cells")
+        return
+
+    # Cluster content against the mix
+    contents = []
+    for cluster, members in sorted(clusters.items()):
+        # by function, since repair may resize the spare flops, which stay free
+        counts = Counter(function for _, _, function, _ in members if function != "tie")
+        wanted = Counter()
+        for master, count in mix.items():
+            wanted[spare_function(master)] += count
+        ties = [master for _, master, function, _ in members if function == "tie"]
+        differences = [f"{counts[function]} {function}, not {wanted[function]}"
+                       for function in sorted(set(counts) | set(wanted)) if counts[function] != wanted[function]]
+        if ties != [tie_master]:
+            differences.append(f"tie cells {' '.join(ties) or 'none'}, not one {tie_master}")
+        for function in sorted({function for _, _, function, _ in members if function != "tie"}):
+            indexes = sorted(index for _, _, other, index in members if other == function)
+            if indexes != list(range(len(indexes))):
+                differences.append(f"{function} indexes {' '.join(map(str, indexes))}, not counted from 0")
+        if differences:
+            contents.append(f"spare cluster {cluster}: {', '.join(differences)}")
+    add_listed(failures, contents, "spare clusters that differ from the mix")
+
+    # Share of the placed logic, without fill, taps, decaps, macros and the
+    # spares themselves
+    logic = sum(1 for name, (master, _, _, _, _) in components.items()
+                if not NOT_LOGIC.match(master) and not name.startswith("spare_"))
+    share = 100.0 * total / logic
+    notes.append(f"spares: {total} cells in {len(clusters)} clusters, {share:.2f}% of the {logic} placed cells "
+                 f"other than fill, taps, decaps, macros and spares")
+    by_function = Counter(function for members in clusters.values() for _, _, function, _ in members)
+    notes.append("spares by function: " + ", ".join(f"{function} {count}" for function, count in sorted(by_function.items())))
+    if not share_low <= share <= share_high:
+        failures.append(f"spare share {share:.2f}%, outside {share_low:g} to {share_high:g}%")
+
+    # Reach, between cell centres, from every unit cell to the nearest spare
+    # of each function
+    def centre(name):
+        master, _, x, y, orient = components[name]
+        width, height = sizes[master]
+        if orient in ("E", "W", "FE", "FW", "R90", "R270"):
+            width, height = height, width
+        return x + width / 2, y + height / 2
+
+    spots = {}
+    for members in clusters.values():
+        for name, _, function, _ in members:
+            if function != "tie" and components[name][1] != "UNPLACED":
+                spots.setdefault(function, []).append(centre(name))
+    prefixes = tuple(f"{unit}." for unit in units)
+    cells = [(name, centre(name)) for name, (master, status, _, _, _) in components.items()
+             if name.startswith(prefixes) and status != "UNPLACED" and not master.startswith("fakeram")]
+    for unit in units:
+        if not any(name.startswith(f"{unit}.") for name, _ in cells):
+            failures.append(f"spare units: no placed cell of {unit}")
+    for function in sorted(set(functions) | set(spots)):
+        points = spots.get(function)
+        if not points:
+            failures.append(f"spare reach {function}: no placed spare")
+            continue
+        worst = -1.0
+        far = None
+        for name, (x, y) in cells:
+            # Only a cell farther from every spare than the worst so far
+            # can raise it
+            if any(abs(x - px) + abs(y - py) <= worst for px, py in points):
+                continue
+            worst = min(abs(x - px) + abs(y - py) for px, py in points)
+            far = (name, x, y)
+        if far is None:
+            continue
+        notes.append(f"spare reach {function}: {worst:.1f} um at most between centres, from {far[0]}")
+        if worst > reach:
+            failures.append(f"spare reach {function}: {worst:.1f} um from {far[0]} (centre at {far[1]:.2f}, {far[2]:.2f} um), "
+                            f"over {reach:g} um")
+
+    # Tie-offs of the base layout
+    if not tied:
+        notes.append("spare connections not checked, the layout may use spares")
+        return
+    pins = lef_signal_pins(lefs, set(mix) | {tie_master})
+    net_of = {}
+    for net, connections in design["nets"].items():
+        for instance, pin in connections:
+            if instance.startswith("spare_"):
+                net_of[(instance, pin)] = net
+
+    def connected(instance, pin):
+        net = net_of.get((instance, pin))
+        return net if net and len(design["nets"][net]) > 1 else None
+
+    loose = []
+    for cluster, members in sorted(clusters.items()):
+        # A cluster without its one tie cell has failed on content already
+        ties = [name for name, master, function, _ in members if function == "tie" and master == tie_master]
+        if len(ties) != 1:
+            continue
+        outputs = [pin for pin, direction in pins[tie_master].items() if direction == "OUTPUT"]
+        tie_net = next((net_of[(ties[0], pin)] for pin in outputs if (ties[0], pin) in net_of), None)
+        if tie_net is None:
+            loose.append(f"spare cluster {cluster}: tie cell {ties[0]} drives no net")
+            continue
+
+        for name, master, function, _ in members:
+            if function == "tie" or master not in pins:
+                continue
+            if function == "flop":
+                if net_of.get((name, "D")) != tie_net:
+                    loose.append(f"{name}: D on {net_of.get((name, 'D')) or 'no net'}, not {tie_net}")
+                if connected(name, "CLK") is None:
+                    loose.append(f"{name}: CLK unconnected")
+                continue
+            for pin, direction in sorted(pins[master].items()):
+                if direction == "OUTPUT" and connected(name, pin):
+                    loose.append(f"{name}: output {pin} drives net {net_of[(name, pin)]}")
+                elif direction == "INPUT" and net_of.get((name, pin)) != tie_net:
+                    loose.append(f"{name}: input {pin} on {net_of.get((name, pin)) or 'no net'}, not {tie_net}")
+    add_listed(failures, loose, "spare connections off the tie-off plan")
+
+
 def overlaps(a, b):
     return a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6
 
@@ -453,15 +693,21 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__, epilog="Exit 1 on a failed check, 2 on an input that can't be read.")
     parser.add_argument("--def", dest="def_file", required=True, help="placed layout")
     parser.add_argument("--settings", required=True, help="the layout settings (Tcl)")
+    parser.add_argument("--spares-used-ok", action="store_true",
+                        help="leave out the rule that every spare gate and flop is still tied off (gate inputs "
+                             "and flop D on the cluster's tie net, gate outputs open), for a layout in which an "
+                             "ECO has used spares")
     args = parser.parse_args()
 
     failures = []
     notes = []
     try:
         settings = read_settings(args.settings)
-        sizes = lef_sizes(kit_lefs(settings))
+        lefs = kit_lefs(settings)
+        sizes = lef_sizes(lefs)
         design = read_def(args.def_file)
         check(design, settings, sizes, failures, notes)
+        check_spares(design, settings, sizes, lefs, failures, notes, tied=not args.spares_used_ok)
     except Unreadable as error:
         print(f"FLOORPLAN CHECK UNREADABLE: {error}")
         return 2
