@@ -172,7 +172,7 @@ sim:
 # and the last line counts them.
 SIGNOFF ?= signoff
 CI_DIR := build/ci
-CI_STEPS := ci-model ci-function xcheck ci-eco-function eco-xcheck place lec ci-early check-floorplan check-utilization check-pins check-slvt scan check-scan
+CI_STEPS := ci-model ci-function xcheck ci-eco-function eco-xcheck eco-bist-start eco-bist-start-prior place lec ci-early check-floorplan check-utilization check-pins check-slvt scan check-scan
 ci-model:
 	$(PYTHON) -m unittest discover -s model
 ci-function:
@@ -350,6 +350,8 @@ signoff-eco-run:
 	$(SIGNOFF) run signoff/vox_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/vox-eco
 own-checks: eco-gds
 	$(MAKE) --no-print-directory eco-xcheck
+	$(MAKE) --no-print-directory eco-bist-start
+	$(MAKE) --no-print-directory eco-bist-start-prior
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ECO_FINAL_DIR)/vox.v
 	$(MAKE) --no-print-directory bist-accept DESIGN_JSON=$(ECO_SRC)/design.json BIST_TB=$(ECO_SRC)/tb/vox_bist_tb.sv
 	$(MAKE) --no-print-directory bist-accept BIST_NETLIST=$(ECO_FINAL_DIR)/vox.v BIST_TB=$(ECO_SRC)/tb/vox_bist_tb.sv
@@ -379,6 +381,34 @@ eco-xcheck: $(ECO_SRC)/design.json
 	$(MAKE) --no-print-directory xcheck XCHECK_RTL="$(ECO_RTL)" XCHECK_TB=$(ECO_SRC)/tb/vox_xcheck_tb.sv XCHECK_DIR=$(ECO_DIR)/xcheck
 eco-sim: $(ECO_SRC)/design.json
 	$(MAKE) --no-print-directory sim DESIGN_JSON=$(ECO_SRC)/design.json SIM_MODELS="$(addprefix $(ECO_SRC)/,$(SIM_MODELS))"
+
+# The BIST start case on the patched copy, and on the copy before the last
+# patch, where it must fail: the start fault of the 1.1 RTL
+.PHONY: eco-bist-start eco-bist-start-prior
+ECO_PRIOR := $(ECO_DIR)/prior
+BIST_START_TB := $(ECO_SRC)/tb/vox_bist_start_tb.sv
+$(ECO_PRIOR)/inputs.sha256: $(RTL) $(ECO_PATCHES) FORCE
+	$(stamp)
+$(ECO_PRIOR)/rtl: $(ECO_PRIOR)/inputs.sha256
+	rm -rf $(ECO_PRIOR)/rtl $(ECO_PRIOR)/tb
+	cp -r rtl tb $(ECO_PRIOR)/
+	for patch in $(filter-out $(lastword $(ECO_PATCHES)),$(ECO_PATCHES)); do \
+	    patch -p1 --no-backup-if-mismatch -d $(ECO_PRIOR) < $$patch || exit 1; done
+	touch $@
+eco-bist-start: $(ECO_SRC)/design.json
+	@mkdir -p $(ECO_DIR)/bist_start
+	@timeout 300 $(SIM_RUN) vox_bist_start_tb $(addprefix $(ECO_SRC)/,$(SIM_MODELS)) $(ECO_RTL) $(BIST_START_TB) \
+	    > $(ECO_DIR)/bist_start/bist_start.log 2>&1; \
+	    status=$$?; grep -v '^ *Time:' $(ECO_DIR)/bist_start/bist_start.log | tail -6; \
+	    test $$status -eq 0 && grep -q '^BIST START PASS' $(ECO_DIR)/bist_start/bist_start.log
+eco-bist-start-prior: $(ECO_SRC)/design.json $(ECO_PRIOR)/rtl
+	@mkdir -p $(ECO_DIR)/bist_start
+	@timeout 300 $(SIM_RUN) vox_bist_start_tb $(addprefix $(ECO_SRC)/,$(SIM_MODELS)) $(addprefix $(ECO_PRIOR)/,$(RTL)) $(BIST_START_TB) \
+	    > $(ECO_DIR)/bist_start/prior.log 2>&1; \
+	    status=$$?; grep -v '^ *Time:' $(ECO_DIR)/bist_start/prior.log | grep '^BIST START\|FAILED' | tail -6; \
+	    if [ $$status -ne 0 ] && grep -q '^BIST START FAIL' $(ECO_DIR)/bist_start/prior.log; then \
+	        echo "eco-bist-start-prior: the case fails on the copy before the last patch, as it must"; \
+	    else echo "eco-bist-start-prior: the case does not fail on the copy before the last patch"; exit 1; fi
 
 # Synthesis of the patched copy, with the base's script and constraints
 .PHONY: eco eco-synth eco-cone eco-gds

@@ -3,9 +3,10 @@ Design review
 
 The plan was reviewed against the requirements before design work, by readers
 who had no part in it and who worked concrete cases through it. A second
-reading of the plan added R12 to R15. Each row gives the failing case as it
-stood in the plan, its severity, the fix now in the specification, and the
-testbench run (``+test=NAME``) or flow run that covers it.
+reading of the plan added R12 to R15, and R16 and R17 were found in the
+release 1.1 RTL. Each row gives the failing case as it stood in the plan or
+the RTL, its severity, the fix now in the specification, and the testbench
+run (``+test=NAME``) or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -151,3 +152,34 @@ testbench run (``+test=NAME``) or flow run that covers it.
        clears its acknowledge only after four cycles of reset, when the AXI
        side has seen its copy of the reset and answered SLVERR.
      - ``resets`` (``rst_n`` in each cycle of a window write and read)
+   * - R16
+     - high
+     - ``bist_start`` rises at the last edge of a minimum-length ``rst_n``
+       (sampled low at edge 7, high at edge 8). Its two samples are not
+       reset, so at edge 9, the first with ``rst_n`` high, the controller
+       sees a rise and runs March C- for 2,566 cycles. The tables and
+       weights, which survive ``rst_n``, are overwritten, and every
+       ``clk``-side access meanwhile answers SLVERR.
+     - The older sample of the pin reads 1 during ``rst_n``, so a level that
+       is high when the reset ends is no rise. A gate at its data input,
+       applied by ECO patch.
+     - ``vox_bist_start_tb`` by ``make eco-bist-start``: a pulse and a held
+       rise at each of the 8 edges of ``rst_n`` and a level held through it
+       start nothing, and a rise at the first edge after the reset and one
+       after a held level start a run. ``make eco-bist-start-prior`` runs it
+       on the release 1.1 RTL, where both cases at edge 8 fail.
+   * - R17
+     - low
+     - A point offered at the first edge that samples ``rst_n`` low meets
+       ``pt_ready`` still high from the flip-flop. The port takes it while
+       the logic behind it is in reset, and the reset clears the port
+       register at that edge, so the point is lost.
+     - None in the RTL. Lowering ``pt_ready`` from ``rst_n`` without a
+       register leaves 20 ps for the path from the ``rst_n`` pin on the south
+       edge to the ``pt_ready`` pin on the west edge, 272 um away: the
+       1,000 ps period less the 500 ps input budget, the 450 ps output budget
+       and 30 ps uncertainty. In the routed layout at SS the input buffer of
+       ``rst_n`` alone takes 28 ps, its net reaches the ``pt_ready`` register
+       263 ps after the pin, and the output buffer of ``pt_ready`` takes
+       58 ps. The interface specification states the loss.
+     - interface specification, section Resets

@@ -141,10 +141,10 @@ Point format
 ------------
 
 A point is taken when ``pt_valid`` and ``pt_ready`` are both high at a rising
-edge of ``clk``. ``pt_ready`` is low while ``rst_n`` is asserted, while the
-datapath enable (``CTRL.ENABLE``) is clear, while BIST drains or runs, and in
-the two cycles after each accepted point, so at most one point is taken every
-three cycles.
+edge of ``clk``. ``pt_ready`` is low after the first edge of ``rst_n`` (see
+`Resets`_ for a point offered at that edge), while the datapath enable
+(``CTRL.ENABLE``) is clear, while BIST drains or runs, and in the two cycles
+after each accepted point, so at most one point is taken every three cycles.
 
 .. list-table::
    :header-rows: 1
@@ -539,9 +539,14 @@ and sets ``CTRL.ENABLE``. Points and beats of the sectors that were in the
 window are lost, so BIST is run at start-up or between frames.
 
 ``bist_start`` is sampled by ``clk``, and a rise is seen when one sample is
-low and the next is high, so a pulse of one ``clk`` cycle is enough. A rise
-while BIST runs or while ``rst_n`` is asserted is ignored, and so is a level
-held high through the end of ``rst_n``.
+low and the next is high, so a pulse of one ``clk`` cycle is enough. The run
+starts at the edge after the one that samples the pin high, unless BIST
+already runs or that edge samples ``rst_n`` low. A rise is also ignored when
+the edge that samples the pin high samples ``rst_n`` low. So a pulse during
+``rst_n`` starts nothing, and neither does a level that is high at the end of
+``rst_n``, whenever it rose. A pin sampled low at the last edge of ``rst_n``
+and high at the first edge after it does start a run, at the second edge
+after the reset.
 
 A run with the datapath idle takes 2,566 ``clk`` cycles: one to take the
 start, one to drain, 2,560 for March C- (ten operations a word over 256
@@ -613,9 +618,13 @@ a write to ``BIST_CTRL``. ``axi_rst_n`` does not touch these registers.
        ``RUNNING`` to the one that raises ``bist_done``, both counted. During a
        run it counts the current run.
 
-For a start from the pin, ``BIST_CYCLES`` equals the number of ``clk`` edges
-from the one that samples ``bist_start`` high to the one that raises
-``bist_done``.
+For a start from the pin, ``RUNNING`` is set at the edge after the one that
+samples ``bist_start`` high, so ``BIST_CYCLES`` counts the edges after that
+sample up to and including the one that raises ``bist_done``. For a
+``BIST_CTRL`` start after a finished run, ``bist_done`` falls at the edge that
+sets ``RUNNING``, so ``BIST_CYCLES`` counts the edges from that fall to the
+next rise of ``bist_done``, both included. With the datapath idle, a run from
+either start reads 2,566.
 
 BIST results
 ~~~~~~~~~~~~
@@ -764,9 +773,11 @@ Resets
      - 8 ``clk`` cycles
      - Clears the whole ``clk`` domain: datapath, settings banks (to zero,
        bank 0 active), ``CTRL``, counters, BIST state. ``pt_ready`` and
-       ``bev_valid`` are low from the first edge that samples it. An AXI
-       access to a ``clk``-side target in flight or arriving during the reset
-       answers SLVERR and may or may not have taken effect.
+       ``bev_valid`` fall at the first edge that samples it. ``pt_ready`` can
+       still be high at that edge, and a point taken there is dropped: it is
+       neither binned nor counted in ``POINTS``. An AXI access to a
+       ``clk``-side target in flight or arriving during the reset answers
+       SLVERR and may or may not have taken effect.
    * - ``axi_rst_n``
      - 4 ``axi_clk`` cycles
      - Clears the AXI slave. Every AXI ready and valid output is low from the

@@ -407,6 +407,13 @@ Every other register of a domain is cleared at the first edge of its reset.
 The outcome of each request in flight is given in the interface
 specification, section Resets.
 
+Of the two samples of the ``bist_start`` pin, the first is not reset and the
+second reads 1 during ``rst_n``, so a pin that is high when the reset ends is
+not taken as a rise. Release 1.1 and earlier lack that preset: a rise at the
+last edge of a minimum-length ``rst_n`` started BIST at the first edge after
+the reset and overwrote the tables and weights, which the reset must leave as
+they are.
+
 .. list-table::
    :header-rows: 1
 
