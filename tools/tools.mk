@@ -22,3 +22,8 @@ LEC := eqcheck
 
 # The router's own timer settings for the block's timing models
 VIEWS_TIMER := tools/views_timer.tcl
+
+# ECO: the registers that a patch changes, as the points that eqcheck leaves
+# open between the base's and the patched netlists
+ECO_POINTS_RUN := tools/eco_points.sh
+ECO_POINTS_FILES := tools/eco_points.sh tools/tools.mk
