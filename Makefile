@@ -327,19 +327,24 @@ $(VIEWS_DIR)/check/model_%.rpt: $(VIEWS_DIR)/check/flat_%.tsv $(VIEWS_DIR)/vox_%
 	$(call run_stage,model_$*,env $(VIEWS_ENV) VIEWS_CORNER=$(call views_corner,$*) $(STA) -no_init -exit flow/views_model.tcl)
 	@cat $@
 
-# Whole sign-off: the base layout and the ECO's layout, each under its own
-# configuration and side by side, while the project's own checks of the
-# targets that sign-off does not measure run on the ECO's layout; then the
-# hand-off views from the ECO's database. Each sign-off run records its main
-# figures in runs/signoff.csv, to be committed with it.
-# The side-by-side runs have no prerequisites of their own, so that only one
-# make at a time looks at the stages' input hashes.
+# Whole sign-off: the base to GDS and its sign-off, then the ECO to GDS and
+# its sign-off beside the project's own checks of the targets that sign-off
+# does not measure, on the ECO's layout; then the hand-off views from the
+# ECO's database. The two sign-offs run one after the other, since side by
+# side they took 42 GB of the machine's 47. Each records its main figures in
+# runs/signoff.csv, to be committed with it.
+# The runs have no prerequisites of their own, so that only one make at a
+# time looks at the stages' input hashes.
 .PHONY: signoff signoff-base signoff-eco signoff-base-run signoff-eco-run own-checks
 SIGNOFF_FLAGS ?= -j 6 --record
 signoff:
-	$(MAKE) --no-print-directory gds eco-gds
-	$(MAKE) --no-print-directory -k -j 3 --output-sync=target signoff-base-run signoff-eco-run own-checks
-	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory gds
+	@failed=0; \
+	$(MAKE) --no-print-directory signoff-base-run || failed=1; \
+	$(MAKE) --no-print-directory eco-gds || exit 1; \
+	$(MAKE) --no-print-directory -k -j 2 --output-sync=target signoff-eco-run own-checks || failed=1; \
+	$(MAKE) --no-print-directory views || failed=1; \
+	test $$failed -eq 0
 signoff-base: gds
 	$(MAKE) --no-print-directory signoff-base-run
 signoff-eco: eco-gds
@@ -420,19 +425,40 @@ $(ECO_SYNTH_DIR)/vox_synth.v: $(ECO_SYNTH_DIR)/inputs.sha256
 eco-synth: $(ECO_SYNTH_DIR)/vox_synth.v
 	@cat $(ECO_SYNTH_DIR)/units.rpt
 
-# The registers whose next state the patch changes, found by simulating both
-# synthesized netlists, and their new cones mapped onto the base layout's
-# netlist. New cells and nets take the first patch's name as their prefix.
+# The registers whose next state the patches change: the compare points that
+# the equivalence proof between the base's and the patched netlists leaves
+# open
+.PHONY: eco-points
+ECO_POINTS_DIR := $(ECO_DIR)/points
+$(ECO_POINTS_DIR)/registers.txt: $(SYNTH_DIR)/vox_synth.v $(ECO_SYNTH_DIR)/vox_synth.v $(ECO_POINTS_FILES)
+	@mkdir -p $(@D)
+	$(call run_stage,points,$(ECO_POINTS_RUN) $(ECO_POINTS_DIR) $(SYNTH_DIR)/vox_synth.v $(ECO_SYNTH_DIR)/vox_synth.v)
+eco-points: $(ECO_POINTS_DIR)/registers.txt
+
+# Their new cones mapped onto the base layout's netlist. In metal mode
+# (the default) every gate goes onto a spare cell within the plan's reach;
+# ECO_MODE=place adds new cells instead, for a fix with no spare near enough.
+# Random simulation of both netlists cross-checks the proof's list.
+ECO_MODE ?= metal
 ECO_CONE_DIR := $(ECO_DIR)/cone
-ECO_PREFIX ?= $(subst -,_,$(basename $(notdir $(firstword $(ECO_PATCHES)))))_
+ECO_PREFIX ?= eco_
+SPARE_REACH := $(shell sed -n 's/^set spare_reach //p' flow/settings.tcl)
 KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 ECO_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
     OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(KIT_LIB_DIR)/asap7sc7p5t_$(group))) \
     $(KIT_LIB_DIR)/fakeram_256x128.lib $(KIT_LIB_DIR)/fakeram7_128x64.lib
-$(ECO_CONE_DIR)/edits.tsv: $(SYNTH_DIR)/vox_synth.v $(ECO_SYNTH_DIR)/vox_synth.v $(FINAL_DIR)/vox.def scripts/eco_cone.py
+ECO_CONE_FLAGS := $(if $(filter metal,$(ECO_MODE)),--spares --reach $(SPARE_REACH))
+$(ECO_DIR)/mode: FORCE
+	@mkdir -p $(@D)
+	@echo $(ECO_MODE) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(ECO_CONE_DIR)/inputs.sha256: $(SYNTH_DIR)/vox_synth.v $(ECO_SYNTH_DIR)/vox_synth.v $(ECO_POINTS_DIR)/registers.txt $(RTL) $(ECO_RTL) $(FINAL_DIR)/vox.def $(ECO_DIR)/mode scripts/eco_cone.py flow/settings.tcl FORCE
+	$(stamp)
+$(ECO_CONE_DIR)/edits.tsv: $(ECO_CONE_DIR)/inputs.sha256
 	@mkdir -p $(@D)
 	$(call run_stage,cone,$(PYTHON) scripts/eco_cone.py --base $(SYNTH_DIR)/vox_synth.v --patched $(ECO_SYNTH_DIR)/vox_synth.v \
-	    --layout $(FINAL_DIR)/vox.v --def $(FINAL_DIR)/vox.def $(addprefix --lib ,$(ECO_LIBS)) --prefix $(ECO_PREFIX) \
+	    --changed $(ECO_POINTS_DIR)/registers.txt --rtl rtl $(ECO_SRC)/rtl --layout $(FINAL_DIR)/vox.v --def $(FINAL_DIR)/vox.def \
+	    $(addprefix --lib ,$(ECO_LIBS)) --prefix $(ECO_PREFIX) $(ECO_CONE_FLAGS) \
 	    --edits $@ --report $(ECO_CONE_DIR)/cone.rpt)
 	@cat $(ECO_CONE_DIR)/cone.rpt
 eco-cone: $(ECO_CONE_DIR)/edits.tsv
@@ -440,10 +466,10 @@ eco-cone: $(ECO_CONE_DIR)/edits.tsv
 # The edits on the base's routed database: new cells placed around the held
 # ones, the touched nets routed again, fill, and the final DEF and netlist
 ECO_FINAL_DIR := $(ECO_DIR)/final
-$(ECO_FINAL_DIR)/inputs.sha256: $(ECO_CONE_DIR)/edits.tsv $(FINAL_DIR)/vox.def $(LAYOUT_COMMON) flow/eco.tcl tools/tools.mk FORCE
+$(ECO_FINAL_DIR)/inputs.sha256: $(ECO_CONE_DIR)/edits.tsv $(FINAL_DIR)/vox.def $(ECO_DIR)/mode $(LAYOUT_COMMON) flow/eco.tcl tools/tools.mk FORCE
 	$(stamp)
 $(ECO_FINAL_DIR)/vox.def: $(ECO_FINAL_DIR)/inputs.sha256
-	$(call run_stage,eco,env ECO_BASE=$(FINAL_DIR) ECO_OUT=$(ECO_FINAL_DIR) ECO_EDITS=$(ECO_CONE_DIR)/edits.tsv $(PNR_RUN) flow/eco.tcl)
+	$(call run_stage,eco,env ECO_BASE=$(FINAL_DIR) ECO_OUT=$(ECO_FINAL_DIR) ECO_EDITS=$(ECO_CONE_DIR)/edits.tsv ECO_MODE=$(ECO_MODE) $(PNR_RUN) flow/eco.tcl)
 	@cat $(ECO_FINAL_DIR)/summary.rpt
 $(ECO_FINAL_DIR)/vox.v: $(ECO_FINAL_DIR)/vox.def
 	@test -f $@ || { echo "eco: the stage wrote no netlist $@"; exit 1; }

@@ -1,9 +1,15 @@
-# Functional ECO on the routed base layout. The edit list from
-# scripts/eco_cone.py adds the new cones and removes the dead cells; only the
-# new cells are placed, and only the nets whose pins changed are routed again.
+# Functional ECO on the routed base layout, from the edit list of
+# scripts/eco_cone.py. In metal mode the new cones are wired onto spare cells
+# and every cell and the fill stay put; in place mode the new cells are placed
+# around the held ones and the dead cells removed. Either way only the nets
+# whose pins changed are routed again.
 source flow/load.tcl
 set base $::env(ECO_BASE)
 set out $::env(ECO_OUT)
+set mode $::env(ECO_MODE)
+if {$mode ni {metal place}} {
+    error "eco: mode $mode is neither metal nor place"
+}
 
 read_db $base/vox.odb
 set db [ord::get_db]
@@ -35,15 +41,29 @@ proc timing_summary {file stage} {
 }
 file delete $out/summary.rpt
 
-# Fill comes out, and every start cell is held where it is
-remove_fillers
+# In place mode fill comes out, and every start cell is held where it is
 set start_status {}
-foreach inst [$block getInsts] {
-    dict set start_status [$inst getName] [$inst getPlacementStatus]
-    $inst setPlacementStatus LOCKED
+if {$mode eq "place"} {
+    remove_fillers
+    foreach inst [$block getInsts] {
+        dict set start_status [$inst getName] [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
+    }
 }
+set start_cells [llength [$block getInsts]]
 
 global_route -start_incremental
+
+# Spares and their tie nets are dont_touch against repair. An edit lifts
+# that for the cell and net that it changes, and puts it back after.
+set held {}
+proc release {object} {
+    global held
+    if {$object ne "NULL" && [$object isDoNotTouch]} {
+        $object setDoNotTouch 0
+        lappend held $object
+    }
+}
 
 # The edits
 set touched {}
@@ -52,6 +72,9 @@ set removed 0
 set edits [open $::env(ECO_EDITS)]
 while {[gets $edits line] >= 0} {
     set fields [split $line "\t"]
+    if {$mode eq "metal" && [lindex $fields 0] in {inst delete}} {
+        error "eco: a metal-only change neither adds nor removes cells: $line"
+    }
     switch -- [lindex $fields 0] {
         net {
             odb::dbNet_create $block [lindex $fields 1]
@@ -75,12 +98,17 @@ while {[gets $edits line] >= 0} {
             if {$inst eq "NULL" || $net eq "NULL"} {
                 error "eco: no instance $name or net $net_name"
             }
+            release $inst
+            release $net
             [$inst findITerm $pin] connect $net
             lappend touched $net_name
         }
         disconnect {
             lassign $fields - name pin
-            set iterm [[$block findInst $name] findITerm $pin]
+            set inst [$block findInst $name]
+            set iterm [$inst findITerm $pin]
+            release $inst
+            release [$iterm getNet]
             lappend touched [[$iterm getNet] getName]
             $iterm disconnect
         }
@@ -101,15 +129,20 @@ while {[gets $edits line] >= 0} {
     }
 }
 close $edits
+foreach object $held {
+    $object setDoNotTouch 1
+}
 global_connect
 
 # New cells go to the nearest free sites; the held cells stay put
-detailed_placement
-check_placement
-dict for {name status} $start_status {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL"} {
-        $inst setPlacementStatus $status
+if {$mode eq "place"} {
+    detailed_placement
+    check_placement
+    dict for {name status} $start_status {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} {
+            $inst setPlacementStatus $status
+        }
     }
 }
 
@@ -134,9 +167,13 @@ foreach name [lsort -unique $touched] {
 global_route -end_incremental -congestion_report_file $out/congestion.rpt
 detailed_route -output_drc $out/route_drc.rpt -verbose 1
 
-# Fill again, then the checks of the final stage
-filler_placement $fill_cells
-global_connect
+# Fill again in place mode, then the checks of the final stage
+if {$mode eq "place"} {
+    filler_placement $fill_cells
+    global_connect
+} elseif {[llength [$block getInsts]] != $start_cells} {
+    error "eco: the cell count went from $start_cells to [llength [$block getInsts]] in metal mode"
+}
 check_placement
 foreach net {VDD VSS} {
     check_power_grid -net $net
@@ -154,7 +191,7 @@ write_verilog -remove_cells $fill_cells $out/vox.v
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 timing_summary $out/summary.rpt "eco"
 set summary [open $out/summary.rpt a]
-puts $summary "eco: cells added $added, removed $removed, nets rerouted $rerouted"
+puts $summary "eco: $mode mode, cells added $added, removed $removed, nets rerouted $rerouted"
 puts $summary "eco: router violations $violations, antenna violations $antennas"
 close $summary
 report_checks -path_delay max -through [get_nets -quiet [lsort -unique $touched]] -group_path_count 5 -digits 1 > $out/eco_setup.rpt

@@ -1,5 +1,5 @@
-# Sign-off of the vox block after the functional ECO of release 1.1: the
-# patched RTL, its synthesis, and the base layout with the new cones
+# Sign-off of the vox block after the metal-only ECO: the patched RTL, its
+# synthesis, and the base layout with the new cones wired onto spare cells
 include = "signoff/vox.limits.toml"
 name = "vox-eco"
 design = "build/eco/src/design.json"
@@ -66,24 +66,22 @@ model = ["tb/models/fakeram7_128x64.sv"]
 [power]
 workload = "test=workload"
 
-# The ECO starts from the base's routed layout, and keeps its ports, pins,
-# outline, placement and clock tree.
+# The ECO starts from the base's routed layout and changes metal only: ports,
+# pins, outline, every cell and the fill in its place, and the clock tree
+# stay.
 [frozen]
 start = "build/flow/final/vox.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_regs._06974_", "u_regs._06975_", "u_regs._06976_", "u_regs._09825_", "u_regs._09842_",
-          "u_regs._09843_", "u_regs._09844_", "u_regs._09845_"]
-reason = "the eight gates of the old count's next-state logic, left without loads by the patch and removed"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
 
-# Bounds from the patch: the new cones of the three count registers take six
-# gates, the old ones had eight, and 21 nets change pins.
+# Bounds from the patches: no cell added, removed, resized or moved, and the
+# nets whose pins the cone report lists as changed
 [[goal]]
 figure = "cells_added"
-max = 6
+max = 0
 
 [[goal]]
 figure = "cells_removed"
-max = 8
+max = 0
 
 [[goal]]
 figure = "cells_resized"
@@ -95,4 +93,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 21
+max = 15
