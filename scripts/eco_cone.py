@@ -652,7 +652,8 @@ def map_onto_spares(args, cells, patched, layout, locations, units, centre, repo
     for name in dead:
         report.write(f"  {name} {layout.instances[name][0]}\n")
 
-    # Nets whose pins change and that keep some pin: the router's work
+    # Nets whose pins change: those that keep some pin are routed again, the
+    # others lose their wires
     pins_of = defaultdict(set)
     for net, (name, pin) in layout.driver.items():
         pins_of[net].add((name, pin))
@@ -673,10 +674,14 @@ def map_onto_spares(args, cells, patched, layout, locations, units, centre, repo
         elif edit[0] == "connect":
             pins_of[edit[3]].add((edit[1], edit[2]))
             owner[(edit[1], edit[2])] = edit[3]
-    rerouted = sorted(net for net in touched if pins_of.get(net) or net in layout.ports)
-    report.write(f"nets whose pins change: {len(rerouted)}\n")
-    for net in rerouted:
+    kept = sorted(net for net in touched if pins_of.get(net) or net in layout.ports)
+    emptied = sorted(set(touched) - set(kept))
+    report.write(f"nets whose wiring changes: {len(touched)}, {len(kept)} routed again and "
+                 f"{len(emptied)} left with no pin and removed\n")
+    for net in kept:
         report.write(f"  {net}\n")
+    for net in emptied:
+        report.write(f"  {net} (removed)\n")
     return edits
 
 

@@ -74,7 +74,8 @@ start = "build/flow/final/vox.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
 
 # Bounds from the patches: no cell added, removed, resized or moved, and the
-# nets whose pins the cone report lists as changed
+# nets whose wiring the cone report lists as changed (15 routed again, and 8
+# of the old cones left with no pin and removed)
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -93,4 +94,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 15
+max = 23
