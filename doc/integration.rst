@@ -18,6 +18,46 @@ clock tree of that layout, as the frozen check of signoff-5 shows. Figures
 that 1.1 changed name signoff-5, its release run from a clean checkout of
 commit 4d8bb7b.
 
+Release 1.2
+-----------
+
+Release 1.2 rebuilds the base layout from the frozen RTL with spare cells
+beside the control logic, and carries both fixes, the reset count of 1.1
+and the BIST start of 1.2, onto it as one metal-only ECO. For the top, these
+views are new and must replace 1.1's: the GDS, the netlist, the SPEF at both
+corners and the Liberty models, all written from the ECO's database. The
+LEF abstract is written again, but its pins, outline and obstructions are
+those of 1.1, since the pin placement is unchanged (every pin shape of the
+final DEF equals 1.1's), and so is the power hookup. The SDC of the three
+modes is unchanged. The top's floorplan, pin assignment, power grid and the
+wires to the block therefore stay as they are, and only its timing and its
+simulation netlist take the new views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Change
+     - What the top sees
+   * - Spare cells
+     - 703 cells in 37 clusters beside the register block, the AXI4-Lite
+       slave, the BIST controller and the window control (the
+       specification, section Spare cells). Gate outputs are open and their
+       inputs tied low. The 74 spare flip-flops are in the scan chains,
+       which now hold 860 or 861 flops each, and on the clock of their
+       neighbours, so the chain order, the scan pattern files and the clock
+       tree's latency change.
+   * - BIST start ECO
+     - A rise of ``bist_start`` that the block samples at the last edge of
+       ``rst_n`` no longer starts BIST after the reset. A pin held high
+       through the reset starts nothing. A rise seen at the first edge after
+       the reset, or later, starts a run as before (see Memory BIST).
+   * - Reset count ECO
+     - As in 1.1, now wired onto spare cells.
+   * - ``pt_ready`` at the first edge of ``rst_n``
+     - Unchanged, and now stated: a point that the block takes at the first
+       edge that samples ``rst_n`` low is lost (see Resets).
+
 Release 1.1
 -----------
 
@@ -278,6 +318,13 @@ that, and real silicon was never affected.
        lost. The datapath keeps running on its committed settings, which
        this reset does not touch.
 
+A point offered at the first edge that samples ``rst_n`` low meets
+``pt_ready`` still high, since that output comes from a register, and is
+lost with the datapath's reset. The point source should therefore stop
+offering points one cycle before it asserts ``rst_n``, or accept that the
+last point is dropped. A gate from ``rst_n`` to ``pt_ready`` would leave
+20 ps for its path after the port budgets (Design review, R17).
+
 The minimum lengths let the toggle handshake between the domains clear on
 both sides before either leaves reset. An access may start in the first
 cycle after either reset ends. The SRAM contents survive both resets, but
@@ -335,6 +382,10 @@ and its edge is found from the two copies, so it must be seen low at one
 edge of ``clk`` and high at the next. A top that doesn't use the pin ties it
 low. A start first drains the datapath, then clears it and clears
 ``CTRL.ENABLE``.
+
+Since release 1.2 the second copy reads 1 while ``rst_n`` is low, so the
+pin must be seen low at an edge that samples ``rst_n`` high: a rise at the
+last edge of the reset is ignored, and so is a level held through it.
 
 ``bist_done`` rises at the end of the run and stays high until the next
 start or ``rst_n``. ``bist_fail`` is valid while ``bist_done`` is high and

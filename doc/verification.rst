@@ -570,3 +570,57 @@ Some things this run does not show:
   faults, which March C- also finds, are not injected.
 - The netlist runs without cell delays, so the BIST paths at 1.0 GHz are
   covered by timing sign-off in the ``bist`` mode, not by this run.
+
+BIST start during reset
+-----------------------
+
+A rise of ``bist_start`` while ``rst_n`` is asserted must be ignored
+(interface specification, section Memory BIST), and release 1.1 failed that
+at the last edge of the reset (Design review, R16). The fix and its bench
+come in the ECO patch ``eco/start_pin_reset.patch``, so the base testbench
+still runs unchanged on the frozen RTL. ``vox_bist_start_tb`` in the patched
+copy drives a minimum-length ``rst_n`` of 8 ``clk`` edges and moves
+``bist_start`` through it:
+
+- a one-cycle pulse at each of the 8 edges in turn,
+- a rise at each of the 8 edges, held past the end of the reset,
+- a level held high from before the reset to after it.
+
+Before each case it writes a word of the beam table. After each one it
+requires that ``bist_done`` stays low, ``BIST_STATUS`` and ``BIST_CYCLES``
+read 0, ``BANK_STATUS`` answers OKAY with its reset value, and the beam word
+reads back unchanged with OKAY. A rise at the first edge after the reset,
+and a rise after a level held through it, must each start a run, with
+``BIST_CYCLES`` exactly 2,566, and so must a start from ``BIST_CTRL``. The
+bench ends with ``BIST START PASS`` or ``BIST START FAIL`` and the failing
+cases.
+
+``make eco-bist-start`` runs it on the patched copy. ``make
+eco-bist-start-prior`` runs it on the copy before the last patch, the 1.1
+RTL, and passes only when it fails there. Both are in CI and in the own
+checks of ``make signoff``. On the 1.1 RTL the two cases at edge 8 fail,
+with a run already under way and every ``clk``-side access answered SLVERR::
+
+    BIST START FAIL: pulse at reset edge 8, rise at reset edge 8, held
+
+The bench was seen to fail on a copy of the RTL that presets the first
+sample instead of the second (the rise at the first edge after the reset is
+then lost) and on one where the pin is never seen.
+
+Spare cells
+-----------
+
+``scripts/check_floorplan.py``, which CI runs on the placed layout, holds
+the spare cells to the plan in the specification, section Spare cells.
+Every spare's name must parse, its cell must match its function, each
+cluster must hold the mix by function and one tie cell, and the spares must
+make 0.7% to 1.3% of the placed cells. From every placed cell of the four
+control units, the nearest spare of each function must lie within 90 um
+(Manhattan, between centres). In the base layout every gate input and each
+flip-flop's data must be on its cluster's tie net, and every gate output
+open. It was seen to fail on copies of a placed layout with a NAND2 taken
+out of a cluster (``spare cluster 5: 2 nand2, not 3``), a cluster moved
+200 um away (the reach, for all ten functions), a gate output connected, a
+flip-flop's data and clock pins cut, a wrong cell, a name that does not
+parse, the spares removed (``no spare cells``) and a share range that
+excludes the measured one.
