@@ -533,13 +533,13 @@ of the tile's unit cells, so that the cluster lies in the rows whatever macro
 the tile touches. Cells within 10 um of a pin band are left out. A unit cell
 that then lies more than 75 um (Manhattan) from every cluster gets a cluster
 of its own. The reach that the floorplan check holds is 90 um, with 15 um left
-for the moves of later stages; a gate of a cone then adds at most about 30 ps
-of wire at SS on M2 and M3.
+for the moves of later stages; a wire of that length on M2 and M3 adds about
+35 ps at SS (41 ohm and 0.21 fF a micron).
 
 The share follows from the tiles. The control units fill about 36 tiles, so
 37 clusters of 19 cells make 703 spares, 1.06% of the 66,339 cells placed at
 that stage (fill, taps and macros left out), in line with the usual 1%. Their
-area is about 90 um2.
+area is 84.2 um2.
 
 The spares are inserted after global placement and repair, before detailed
 placement, with every gate input and each flip-flop's data input on the
