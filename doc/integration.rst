@@ -496,29 +496,33 @@ Figures and how far they hold
      - freeze
      - fixed at RTL freeze
    * - Cells after synthesis
-     - 59,457
-     - freeze
+     - 59,437
+     - signoff-6
      - counted, changes a little with each synthesis
    * - Cells after synthesis of the patched RTL
-     - 58,913
-     - signoff-5
+     - 59,107
+     - signoff-6
      - counted
    * - Cells in the final layout (no fill, taps or macros)
-     - 69,739
-     - signoff-5
-     - counted, 69,741 before the ECO
+     - 69,291, of them 703 spares
+     - signoff-6
+     - counted, the same before and after the ECO
    * - Cell area, utilization (fill excluded)
-     - 10,972 um2, 53.4%
-     - signoff-5
+     - 10,975 um2, 53.4%
+     - signoff-6
      - measured on the final layout
    * - Worst setup slack (func and bist, SS)
-     - +26.6 ps
-     - signoff-5
+     - +35.4 ps (base +35.8 ps)
+     - signoff-6
      - paths through the SRAMs are estimates
    * - Worst hold slack (FF, every mode)
-     - +9.5 ps
-     - signoff-5
+     - +10.1 ps
+     - signoff-6
      - as above
+   * - Mean clock arrival at the registers, SS (``clk``, ``axi_clk``)
+     - 291.3 ps, 301.8 ps
+     - signoff-6
+     - 288.3 ps and 290.9 ps in signoff-4, as in the tables above
 
 The power and IR figures under Power are estimates. The macros' power
 is only what their typical-only view and the specification's 4 mW and 2 mW
@@ -528,11 +532,14 @@ corner with ideal supplies at the M9 pins, as above. The synthesized cell
 counts stand against the specification's planned 50,000, and the layout
 adds hold, clock and scan buffers to them, and taps and fill.
 
-The block is signed off. The release run signoff-5 rebuilt it from a clean
-checkout of commit 4d8bb7b and gave SIGNOFF PASS for both configurations,
-the base layout (``signoff/vox.toml``) and the ECO's layout
-(``signoff/vox_eco.toml``, with the frozen check against the base). The
-project's own checks in the same run passed on the ECO's layout: the
-extended four-state check after reset, the scan shift simulation through
-every chain, the BIST acceptance on the patched RTL and on the ECO's
-netlist, and the scan, SLVT, utilization and pin checks.
+The block is signed off. The release run signoff-6 rebuilt it from a clean
+checkout of commit 939433e and gave SIGNOFF PASS for both configurations,
+the base layout with its spares (``signoff/vox.toml``) and the metal-only
+ECO's layout (``signoff/vox_eco.toml``, with the frozen check against the
+base, base layers included). The project's own checks in the same run
+passed on the ECO's layout: the extended four-state check after reset, the
+BIST start case (and its failure on the 1.1 RTL), the scan shift simulation
+through every chain, the BIST acceptance on the patched RTL and on the ECO's
+netlist, and the scan, SLVT, utilization and pin checks. The other tables
+of these notes name the run they come from; those from signoff-4 were not
+measured again.

@@ -13,3 +13,6 @@ signoff-4,4441657,signoff,26.6,0.0,,9.5 FF,0,0,10972,59437,signoff-4.rst
 eco-1,aacb850,signoff,26.6,0.0,,9.5 FF,0,0,10972,58913,eco-1.rst
 signoff-5 vox,4d8bb7b,signoff,26.6,0.0,,9.5 FF,0,0,10972,59437,signoff-5.rst
 signoff-5 vox-eco,4d8bb7b,signoff,26.6,0.0,,9.5 FF,0,0,10972,58913,signoff-5.rst
+eco-2,07e5137,signoff,35.8,0.0,,10.1 FF,0,0,10975,59437,eco-2.rst
+signoff-6 vox,939433e,signoff,35.8,0.0,,10.1 FF,0,0,10975,59437,signoff-6.rst
+signoff-6 vox-eco,939433e,signoff,35.4,0.0,,10.1 FF,0,0,10975,59107,signoff-6.rst

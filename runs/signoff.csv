@@ -1,29 +1,29 @@
 name,figure,value
 vox,bench_bist_cycles,2566
 vox,bench_cycles_per_point,32.162
-vox,cell_area_um2,10972.4
+vox,cell_area_um2,10975.2
 vox,core_area_um2,71850.8
 vox,die_area_um2,74325.9
 vox,excepted_endpoints,0
 vox,exceptions,3
-vox,hold_slack_ns,0.009481
+vox,hold_slack_ns,0.010136
 vox,period_ns,1
-vox,power_mw,149.479
-vox,setup_slack_ns,0.02656
+vox,power_mw,149.048
+vox,setup_slack_ns,0.035774
 vox,synth_cells,59437
-vox,timed_endpoints,112428
-vox,wire_length_um,945579
+vox,timed_endpoints,112724
+vox,wire_length_um,950244
 vox-eco,bench_bist_cycles,2566
 vox-eco,bench_cycles_per_point,32.162
-vox-eco,cell_area_um2,10972.1
+vox-eco,cell_area_um2,10975.2
 vox-eco,core_area_um2,71850.8
 vox-eco,die_area_um2,74325.9
 vox-eco,excepted_endpoints,0
 vox-eco,exceptions,3
-vox-eco,hold_slack_ns,0.009481
+vox-eco,hold_slack_ns,0.010136
 vox-eco,period_ns,1
-vox-eco,power_mw,149.479
-vox-eco,setup_slack_ns,0.02656
-vox-eco,synth_cells,58913
-vox-eco,timed_endpoints,112428
-vox-eco,wire_length_um,945593
+vox-eco,power_mw,149.048
+vox-eco,setup_slack_ns,0.035413
+vox-eco,synth_cells,59107
+vox-eco,timed_endpoints,112724
+vox-eco,wire_length_um,950329
