@@ -1,6 +1,6 @@
 # Drivers, loads, derates and port budgets, in ps and fF. The mode file sets
-# the budgets (pt_budget, bev_budget, axi_budget, misc_budget) after its
-# clocks and case analysis.
+# the budgets (pt_budget, bev_budget, axi_budget, misc_budget), at speed from
+# the speed grade's figures in vox_grades.sdc.
 
 # Outside drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
