@@ -11,4 +11,4 @@ read_def $build/place/vox.def
 # Cells, macros and pins, without the power grid's wires
 save_image -resolution 0.25 \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    doc/vox_placed.png
+    $::env(PICTURES)_placed.png

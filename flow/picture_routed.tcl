@@ -13,7 +13,7 @@ if {$::env(PICTURE) eq "routed"} {
     save_image -resolution 0.25 \
         -display_option {Nets/Power false} -display_option {Nets/Ground false} \
         -display_option {{Instances/Physical/Fill cell} false} \
-        doc/vox_routed.png
+        $::env(PICTURES)_routed.png
 } else {
     # The routed database's placement, routed again globally with the same
     # layers and capacity, to show where the wires crowd
@@ -29,5 +29,5 @@ if {$::env(PICTURE) eq "routed"} {
     gui::set_heatmap Routing rebuild
     set die [[ord::get_db_block] getDieArea]
     set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { ord::dbu_to_microns $value }]
-    save_image -area $area -width 1600 doc/vox_congestion.png
+    save_image -area $area -width 1600 $::env(PICTURES)_congestion.png
 }

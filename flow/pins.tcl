@@ -51,6 +51,71 @@ proc band_region {band} {
     return [format "%s:%.3f-%.3f" $side $from $to]
 }
 
+# Every pin at its exact position in an earlier layout's DEF, for a layout
+# that must keep another's pins. The DEF must have this die and every port.
+proc pins_from_def {path} {
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set dbu [$block getDefUnits]
+    set file [open $path]
+    set text [read $file]
+    close $file
+    if {![regexp {UNITS DISTANCE MICRONS (\d+) ;} $text -> units] || $units != $dbu} {
+        error "pins_from_def: $path is not in $dbu units a micron"
+    }
+    set die [$block getDieArea]
+    if {![regexp {DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;} $text -> dx0 dy0 dx1 dy1]
+        || [list $dx0 $dy0 $dx1 $dy1] ne [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]} {
+        error "pins_from_def: the die of $path differs from this one"
+    }
+    if {![regexp {\nPINS (\d+) ;(.*?)\nEND PINS} $text -> count section]} {
+        error "pins_from_def: $path has no PINS section"
+    }
+    # One entry a pin, each ending with a semicolon; the supply pins come
+    # with the power grid
+    set pattern {^\s*- (\S+) \+ NET \S+.*?\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)\s*$}
+    set placed 0
+    set supplies 0
+    foreach entry [lrange [split $section ";"] 0 end-1] {
+        if {[regexp {\+ USE (POWER|GROUND)} $entry]} {
+            incr supplies
+            continue
+        }
+        if {![regexp -- $pattern $entry -> name layer_name x0 y0 x1 y1 x y orient]} {
+            error "pins_from_def: unread pin entry in $path: [string trim $entry]"
+        }
+        set name [string map {\\ {}} $name]
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            error "pins_from_def: $path has pin $name, which this design lacks"
+        }
+        if {$orient ne "N"} {
+            error "pins_from_def: pin $name has orientation $orient"
+        }
+        set layer [$tech findLayer $layer_name]
+        if {$layer eq "NULL"} {
+            error "pins_from_def: pin $name is on an unknown layer $layer_name"
+        }
+        foreach bpin [$bterm getBPins] {
+            odb::dbBPin_destroy $bpin
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
+        $bpin setPlacementStatus PLACED
+        incr placed
+    }
+    set ports [llength [$block getBTerms]]
+    if {$placed + $supplies != $count || $placed != $ports} {
+        error "pins_from_def: $placed signal and $supplies supply pins read of $count in $path, for $ports ports"
+    }
+    puts "pins_from_def: $placed pins at their positions in $path"
+}
+
+if {[info exists ::env(PIN_DEF)] && $::env(PIN_DEF) ne ""} {
+    pins_from_def $::env(PIN_DEF)
+    return
+}
+
 # Unread inputs (pt_data[47:43]) have no load to pull them, so without a
 # band the placer parks them at the far ends of their edge.
 set_io_pin_constraint -pin_names [port_names {pt_*}] -region [band_region $point_pin_band]

@@ -259,9 +259,9 @@ proc enable_tree {net leaves removed {inverted 0}} {
         }
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[regexp {^(BUF|HB|INV)} $master]} {
+        if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
             lappend gone $inst
-            enable_tree [[$inst findITerm Y] getNet] found gone [expr {$inverted ^ [string match INV* $master]}]
+            enable_tree [[$inst findITerm Y] getNet] found gone [expr {$inverted ^ [regexp {^(CK)?INV} $master]}]
         } elseif {$inverted} {
             error "scan enable tree: [$inst getName] takes scan_en inverted"
         } else {
