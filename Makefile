@@ -16,7 +16,15 @@ OPENROAD ?= openroad
 RTL := rtl/vox_pkg.sv $(filter-out rtl/vox_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 # The views' constraints are no input of the layout
 SDC := $(filter-out constraints/vox_views.sdc,$(sort $(wildcard constraints/*.sdc)))
-LAYOUT_COMMON := flow/settings.tcl flow/load.tcl $(SDC)
+# A speed grade other than 1.0 GHz builds in its own folder (FLOW_BUILD),
+# with its constraints' figures (VOX_GRADE), layout settings over the common
+# ones (GRADE_SETTINGS), the pins of a given DEF (PIN_DEF) and its own
+# pictures (PICTURES)
+export VOX_GRADE ?=
+export GRADE_SETTINGS ?=
+export PIN_DEF ?=
+export PICTURES ?= doc/vox
+LAYOUT_COMMON := flow/settings.tcl flow/load.tcl $(SDC) $(GRADE_SETTINGS)
 
 .PHONY: all synth floorplan pdn place picture check-floorplan model sim test ci-model ci-function ci-early FORCE
 all: place
@@ -39,7 +47,12 @@ endef
 
 # Synthesis
 SYNTH_DIR := $(FLOW_BUILD)/synth
-$(SYNTH_DIR)/inputs.sha256: $(RTL) constraints/vox_func.sdc constraints/vox_clocks.sdc constraints/vox_ports.sdc tools/synth.tcl tools/tools.mk FORCE
+# The speed grade that a build folder holds, as a stage input
+$(FLOW_BUILD)/grade: FORCE
+	@mkdir -p $(@D)
+	@echo "$(VOX_GRADE)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(SYNTH_DIR)/inputs.sha256: $(FLOW_BUILD)/grade $(RTL) constraints/vox_func.sdc constraints/vox_grades.sdc constraints/vox_clocks.sdc constraints/vox_ports.sdc tools/synth.tcl tools/tools.mk FORCE
 	$(stamp)
 $(SYNTH_DIR)/vox_synth.v: $(SYNTH_DIR)/inputs.sha256
 	$(call run_stage,synth,$(SYNTH_RUN) $(SYNTH_DIR) constraints/vox_func.sdc $(RTL))
@@ -48,7 +61,7 @@ synth: $(SYNTH_DIR)/vox_synth.v
 
 # Floorplan: outline, macros, pins, taps, scan flops
 FLOORPLAN_DIR := $(FLOW_BUILD)/floorplan
-$(FLOORPLAN_DIR)/inputs.sha256: $(SYNTH_DIR)/vox_synth.v $(LAYOUT_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl tools/tools.mk FORCE
+$(FLOORPLAN_DIR)/inputs.sha256: $(SYNTH_DIR)/vox_synth.v $(LAYOUT_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl tools/tools.mk $(PIN_DEF) FORCE
 	$(stamp)
 $(FLOORPLAN_DIR)/vox.def: $(FLOORPLAN_DIR)/inputs.sha256
 	$(call run_stage,floorplan,$(PNR_RUN) flow/floorplan.tcl)
@@ -69,12 +82,12 @@ $(PLACE_DIR)/inputs.sha256: $(PDN_DIR)/vox.def $(LAYOUT_COMMON) flow/place.tcl f
 $(PLACE_DIR)/vox.def: $(PLACE_DIR)/inputs.sha256
 	$(call run_stage,place,$(PNR_RUN) flow/place.tcl)
 	@cat $(PLACE_DIR)/summary.rpt
-place: $(PLACE_DIR)/vox.def doc/vox_placed.png
+place: $(PLACE_DIR)/vox.def $(PICTURES)_placed.png
 
 # Picture of the placed layout
-doc/vox_placed.png: $(PLACE_DIR)/vox.def flow/picture.tcl
+$(PICTURES)_placed.png: $(PLACE_DIR)/vox.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1 || { tail -20 $(PLACE_DIR)/picture.log; exit 1; }
-picture: doc/vox_placed.png
+picture: $(PICTURES)_placed.png
 
 .PHONY: scan cts route final gds
 # Scan chains stitched by location after the first placement
@@ -102,7 +115,7 @@ $(ROUTE_DIR)/inputs.sha256: $(CTS_DIR)/vox.def $(LAYOUT_COMMON) flow/route.tcl t
 $(ROUTE_DIR)/vox.def: $(ROUTE_DIR)/inputs.sha256
 	$(call run_stage,route,$(PNR_RUN) flow/route.tcl)
 	@cat $(ROUTE_DIR)/summary.rpt
-route: $(ROUTE_DIR)/vox.def doc/vox_congestion.png
+route: $(ROUTE_DIR)/vox.def $(PICTURES)_congestion.png
 
 # Antennas, fill, the final DEF and netlist
 FINAL_DIR := $(FLOW_BUILD)/final
@@ -111,7 +124,7 @@ $(FINAL_DIR)/inputs.sha256: $(ROUTE_DIR)/vox.def $(LAYOUT_COMMON) flow/finish.tc
 $(FINAL_DIR)/vox.def: $(FINAL_DIR)/inputs.sha256
 	$(call run_stage,finish,$(PNR_RUN) flow/finish.tcl)
 	@cat $(FINAL_DIR)/summary.rpt
-final: $(FINAL_DIR)/vox.def doc/vox_routed.png
+final: $(FINAL_DIR)/vox.def $(PICTURES)_routed.png
 
 # GDS: the final DEF with the kit's cell layouts, merged by a Python with
 # the klayout module
@@ -121,9 +134,9 @@ $(FINAL_DIR)/vox.gds: $(FINAL_DIR)/vox.def flow/gds_merge.py flow/settings.tcl
 gds: $(FINAL_DIR)/vox.gds
 
 # Pictures of the routed layout and of global routing's congestion
-doc/vox_routed.png: $(FINAL_DIR)/vox.def flow/picture_routed.tcl
+$(PICTURES)_routed.png: $(FINAL_DIR)/vox.def flow/picture_routed.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE=routed $(OPENROAD) -exit flow/picture_routed.tcl > $(FINAL_DIR)/picture.log 2>&1 || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
-doc/vox_congestion.png: $(ROUTE_DIR)/vox.def flow/picture_routed.tcl
+$(PICTURES)_congestion.png: $(ROUTE_DIR)/vox.def flow/picture_routed.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE=congestion $(OPENROAD) -gui -exit flow/picture_routed.tcl > $(ROUTE_DIR)/picture.log 2>&1 || { tail -20 $(ROUTE_DIR)/picture.log; exit 1; }
 
 # The placed design and the flow's settings against the floorplan targets
@@ -172,7 +185,8 @@ sim:
 # and the last line counts them.
 SIGNOFF ?= signoff
 CI_DIR := build/ci
-CI_STEPS := ci-model ci-function xcheck ci-eco-function eco-xcheck eco-bist-start eco-bist-start-prior place lec ci-early check-floorplan check-utilization check-pins check-slvt scan check-scan
+CI_STEPS := ci-model ci-function xcheck ci-eco-function eco-xcheck eco-bist-start eco-bist-start-prior place lec ci-early check-floorplan check-utilization check-pins check-slvt scan check-scan \
+    ci-1100-function ci-1100-early
 ci-model:
 	$(PYTHON) -m unittest discover -s model
 ci-function:
@@ -225,7 +239,7 @@ xcheck:
 # their trace in the netlist.
 .PHONY: scan-sim
 SCAN_NETLIST ?= $(FLOW_BUILD)/final/vox.v
-SCAN_SIM_DIR := build/scan_sim
+SCAN_SIM_DIR ?= build/scan_sim
 KIT_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_MODELS := $(sort $(wildcard $(KIT_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v)) $(KIT_MODEL_DIR)/empty.v
 scan-sim:
@@ -246,7 +260,9 @@ scan-sim:
 BIST_NETLIST ?=
 BIST_TB ?= tb/vox_bist_tb.sv
 BIST_SEED ?= 1
-BIST_DIR := build/bist_accept/$(if $(BIST_NETLIST),netlist,rtl)
+# clk period in ns; axi_clk runs at half the rate
+BIST_PERIOD ?= 1.0
+BIST_DIR ?= build/bist_accept/$(if $(BIST_NETLIST),netlist,rtl)
 BIST_NETLIST_MODELS := $(KIT_MODELS) $(BIST_DIR)/kit_vt.v $(filter-out tb/models/kit_cells.sv,$(SIM_MODELS))
 bist-accept:
 	@mkdir -p $(BIST_DIR)
@@ -254,7 +270,7 @@ bist-accept:
 ifeq ($(BIST_NETLIST),)
 	@files=$$($(call design_field," ".join(d["files"]))) || exit 1; \
 	start=$$SECONDS; \
-	timeout 900 $(SIM_RUN) vox_bist_tb $(SIM_MODELS) $$files $(BIST_TB) +seed=$(BIST_SEED) \
+	timeout 900 $(SIM_RUN) vox_bist_tb $(SIM_MODELS) $$files $(BIST_TB) +seed=$(BIST_SEED) +period_ns=$(BIST_PERIOD) \
 	    > $(BIST_DIR)/bist.log 2>&1; \
 	status=$$?; grep -v '^ *Time:' $(BIST_DIR)/bist.log | tail -30; \
 	echo "bist-accept: RTL, $$((SECONDS - start)) s"; \
@@ -264,7 +280,7 @@ else
 	$(PYTHON) scripts/kit_vt_models.py $(BIST_NETLIST) $(BIST_DIR)/kit_vt.v $(filter-out %/empty.v,$(KIT_MODELS))
 	@start=$$SECONDS; \
 	timeout 900 $(SIM_GATE_RUN) vox_bist_tb $(BIST_NETLIST_MODELS) $(BIST_NETLIST) $(BIST_TB) \
-	    +seed=$(BIST_SEED) > $(BIST_DIR)/bist.log 2>&1; \
+	    +seed=$(BIST_SEED) +period_ns=$(BIST_PERIOD) > $(BIST_DIR)/bist.log 2>&1; \
 	status=$$?; grep -v '^ *Time:' $(BIST_DIR)/bist.log | tail -30; \
 	echo "bist-accept: $(BIST_NETLIST), $$((SECONDS - start)) s"; \
 	test $$status -eq 0 && grep -q '^BIST ACCEPT PASS$$' $(BIST_DIR)/bist.log
@@ -300,15 +316,15 @@ $(VIEWS_DIR)/vox.v: $(VIEWS_FINAL)/vox.def
 	cp $(VIEWS_FINAL)/vox.v $@
 
 # Liberty model and SPEF of each corner, and the LEF abstract
-$(VIEWS_DIR)/vox_SS.lib $(VIEWS_DIR)/vox_SS.spef $(VIEWS_DIR)/vox.lef &: $(VIEWS_WRITER) $(VIEWS_TIMER) constraints/vox_views.sdc constraints/vox_func.sdc constraints/vox_clocks.sdc constraints/vox_ports.sdc
+$(VIEWS_DIR)/vox_SS.lib $(VIEWS_DIR)/vox_SS.spef $(VIEWS_DIR)/vox.lef &: $(VIEWS_WRITER) $(VIEWS_TIMER) constraints/vox_views.sdc constraints/vox_func.sdc constraints/vox_grades.sdc constraints/vox_clocks.sdc constraints/vox_ports.sdc
 	@mkdir -p $(@D)
 	$(call run_stage,views_SS,env $(VIEWS_ENV) VIEWS_CORNER=slow $(PNR_RUN) flow/views.tcl)
-$(VIEWS_DIR)/vox_FF.lib $(VIEWS_DIR)/vox_FF.spef &: $(VIEWS_WRITER) $(VIEWS_TIMER) constraints/vox_views.sdc constraints/vox_func.sdc constraints/vox_clocks.sdc constraints/vox_ports.sdc
+$(VIEWS_DIR)/vox_FF.lib $(VIEWS_DIR)/vox_FF.spef &: $(VIEWS_WRITER) $(VIEWS_TIMER) constraints/vox_views.sdc constraints/vox_func.sdc constraints/vox_grades.sdc constraints/vox_clocks.sdc constraints/vox_ports.sdc
 	@mkdir -p $(@D)
 	$(call run_stage,views_FF,env $(VIEWS_ENV) VIEWS_CORNER=fast $(PNR_RUN) flow/views.tcl)
 
 # SDC of each mode, timed on the slow corner's SPEF
-$(VIEWS_DIR)/vox_%.sdc: $(VIEWS_DIR)/vox_SS.spef $(VIEWS_WRITER) constraints/vox_%.sdc constraints/vox_clocks.sdc constraints/vox_ports.sdc
+$(VIEWS_DIR)/vox_%.sdc: $(VIEWS_DIR)/vox_SS.spef $(VIEWS_WRITER) constraints/vox_%.sdc constraints/vox_grades.sdc constraints/vox_clocks.sdc constraints/vox_ports.sdc
 	@mkdir -p $(@D)
 	$(call run_stage,views_$*,env $(VIEWS_ENV) VIEWS_MODE=$* $(PNR_RUN) flow/views.tcl)
 
@@ -330,9 +346,10 @@ $(VIEWS_DIR)/check/model_%.rpt: $(VIEWS_DIR)/check/flat_%.tsv $(VIEWS_DIR)/vox_%
 # Whole sign-off: the base to GDS and its sign-off, then the ECO to GDS and
 # its sign-off beside the project's own checks of the targets that sign-off
 # does not measure, on the ECO's layout; then the hand-off views from the
-# ECO's database. The two sign-offs run one after the other, since side by
-# side they took 42 GB of the machine's 47. Each records its main figures in
-# runs/signoff.csv, to be committed with it.
+# ECO's database. Then the 1.1 GHz grade to GDS, its sign-off beside its own
+# checks, and its views. The sign-offs run one after the other, since two
+# side by side took 42 GB of the machine's 47. Each records its main figures
+# in runs/signoff.csv, to be committed with it.
 # The runs have no prerequisites of their own, so that only one make at a
 # time looks at the stages' input hashes.
 .PHONY: signoff signoff-base signoff-eco signoff-base-run signoff-eco-run own-checks
@@ -344,6 +361,9 @@ signoff:
 	$(MAKE) --no-print-directory eco-gds || exit 1; \
 	$(MAKE) --no-print-directory -k -j 2 --output-sync=target signoff-eco-run own-checks || failed=1; \
 	$(MAKE) --no-print-directory views || failed=1; \
+	$(MAKE) --no-print-directory grade-gds || exit 1; \
+	$(MAKE) --no-print-directory -k -j 2 --output-sync=target signoff-1100-run grade-own-checks || failed=1; \
+	$(MAKE) --no-print-directory grade-views || failed=1; \
 	test $$failed -eq 0
 signoff-base: gds
 	$(MAKE) --no-print-directory signoff-base-run
@@ -418,7 +438,7 @@ eco-bist-start-prior: $(ECO_SRC)/design.json $(ECO_PRIOR)/rtl
 # Synthesis of the patched copy, with the base's script and constraints
 .PHONY: eco eco-synth eco-cone eco-gds
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
-$(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_RTL) constraints/vox_func.sdc constraints/vox_clocks.sdc constraints/vox_ports.sdc tools/synth.tcl tools/tools.mk FORCE
+$(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_RTL) constraints/vox_func.sdc constraints/vox_grades.sdc constraints/vox_clocks.sdc constraints/vox_ports.sdc tools/synth.tcl tools/tools.mk FORCE
 	$(stamp)
 $(ECO_SYNTH_DIR)/vox_synth.v: $(ECO_SYNTH_DIR)/inputs.sha256
 	$(call run_stage,synth,$(SYNTH_RUN) $(ECO_SYNTH_DIR) constraints/vox_func.sdc $(ECO_RTL))
@@ -477,3 +497,122 @@ $(ECO_FINAL_DIR)/vox.gds: $(ECO_FINAL_DIR)/vox.def flow/gds_merge.py flow/settin
 	$(call run_stage,gds,$(KLAYOUT_PYTHON) flow/gds_merge.py --def $(ECO_FINAL_DIR)/vox.def --settings flow/settings.tcl --out $@)
 eco: $(ECO_FINAL_DIR)/vox.def
 eco-gds: $(ECO_FINAL_DIR)/vox.gds
+
+# Speed grade 1.1 GHz (vox-1100): the released function (the patched copy)
+# synthesized and laid out afresh at 0.909 ns, in its own build folder, with
+# the common flow, its own settings over the common ones, and every pin at
+# its position in the 1.0 GHz base's final DEF. 'make grade-STAGE' runs a
+# stage of the flow (grade-place, grade-gds, ...) for the grade.
+.PHONY: grade-src grade signoff-1100 signoff-1100-run grade-own-checks grade-views ci-1100-function ci-1100-early
+GRADE := 1100
+GRADE_DIR := build/vox-$(GRADE)
+GRADE_SRC := $(GRADE_DIR)/src
+GRADE_FLOW := $(GRADE_DIR)/flow
+GRADE_FINAL := $(GRADE_FLOW)/final
+GRADE_CLOCKS := clk=0.909 axi_clk=1.818
+GRADE_PIN_DEF ?= $(FINAL_DIR)/vox.def
+GRADE_SETTINGS_FILE ?= flow/grade_$(GRADE).tcl
+GRADE_PICTURES ?= doc/vox_$(GRADE)
+GRADE_VARS = FLOW_BUILD=$(GRADE_FLOW) RTL="$(ECO_RTL)" VOX_GRADE=$(GRADE) GRADE_SETTINGS=$(GRADE_SETTINGS_FILE) \
+    PIN_DEF=$(GRADE_PIN_DEF) PICTURES=$(GRADE_PICTURES)
+GRADE_MAKE = $(MAKE) --no-print-directory $(GRADE_VARS)
+$(GRADE_SRC)/design.json: $(ECO_SRC)/design.json design.json scripts/eco_design.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/eco_design.py design.json $(ECO_SRC) $(addprefix --clock ,$(GRADE_CLOCKS)) > $@
+grade-src: $(GRADE_SRC)/design.json
+grade-%: $(GRADE_SRC)/design.json $(GRADE_PIN_DEF) FORCE
+	$(GRADE_MAKE) $*
+grade: grade-gds
+
+signoff-1100: grade-gds
+	$(MAKE) --no-print-directory signoff-1100-run
+signoff-1100-run:
+	$(SIGNOFF) run signoff/vox_1100.toml $(SIGNOFF_FLAGS) --out build/signoff/vox-1100
+ci-1100-function: $(GRADE_SRC)/design.json
+	$(SIGNOFF) run signoff/vox_1100.toml --only lock,design,bench -j 8 --out $(CI_DIR)/function-1100
+# CI routes no base, so the grade's placement there takes the pins from the
+# base's placed DEF, which holds the same signal pins as its final DEF: no
+# stage after placement moves a pin.
+ci-1100-early:
+	$(MAKE) --no-print-directory grade-place GRADE_PIN_DEF=$(PLACE_DIR)/vox.def
+	$(SIGNOFF) run signoff/vox_1100.toml --early $(GRADE_FLOW)/place/vox.def --out $(CI_DIR)/early-1100
+
+# The project's own checks on the grade's layout; the four-state check and
+# the BIST start case on the patched copy are the ECO's own
+grade-own-checks: grade-gds
+	$(MAKE) --no-print-directory eco-xcheck
+	$(MAKE) --no-print-directory eco-bist-start
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(GRADE_FINAL)/vox.v SCAN_SIM_DIR=$(GRADE_DIR)/scan_sim
+	$(MAKE) --no-print-directory bist-accept BIST_NETLIST=$(GRADE_FINAL)/vox.v BIST_TB=$(ECO_SRC)/tb/vox_bist_tb.sv \
+	    BIST_DIR=$(GRADE_DIR)/bist_accept BIST_PERIOD=0.909
+	$(MAKE) --no-print-directory check-scan SCAN_DEF=$(GRADE_FINAL)/vox.def
+	$(MAKE) --no-print-directory check-slvt SLVT_NETLIST=$(GRADE_FINAL)/vox.def
+	$(MAKE) --no-print-directory check-utilization UTILIZATION_DEF=$(GRADE_FINAL)/vox.def UTILIZATION_FLAGS=--without-fill
+	$(MAKE) --no-print-directory check-pins PINS_DEF=$(GRADE_FINAL)/vox.def
+	$(PYTHON) scripts/check_floorplan.py --def $(GRADE_FLOW)/place/vox.def --settings flow/settings.tcl
+
+# Endpoints within 100 ps of failing at the grade's constraints, by class,
+# in every mode, at SS (setup, hold) and FF (hold), one session each, in
+# OpenROAD's timer as sign-off uses it: of a layout given by GAP_DEF, with GAP_SPEF_DIR's SS.spef and FF.spef, or
+# estimated from the placement when GAP_SPEF_DIR is empty, or by the flow's
+# extraction when it is 'extract'. 'make gap-base'
+# times the routed 1.0 GHz base with its sign-off's parasitics,
+# 'make gap-grade-place' and 'make gap-grade-final' the grade's layout.
+.PHONY: gap gap-base gap-grade-place gap-grade-first gap-grade-final
+GAP_DIR ?= build/gap/base
+GAP_DEF ?= $(FINAL_DIR)/vox.def
+GAP_SPEF_DIR ?= build/signoff/vox/parasitics
+GAP_TITLE ?= Endpoints by class
+GAP_THREADS ?= 2
+GAP_TABLES := $(foreach mode,func shift bist,$(foreach tag,SS FF,$(GAP_DIR)/$(mode)_$(tag).tsv))
+gap_corner = $(if $(filter SS,$(1)),slow,fast)
+# Sign-off times a clock gate's clock arc without the condition on its
+# enables that the kit's libraries give it; these copies, outside the
+# repository, drop exactly those lines from the clock gates' timing arcs
+# (ten a library), so that the table reads the clock gates as sign-off does.
+GAP_SEQ_DIR := build/gap/liberty
+GAP_SEQ_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach tag,SS FF,$(GAP_SEQ_DIR)/asap7sc7p5t_SEQ_$(vt)_$(tag)_nldm_220123.lib))
+$(GAP_SEQ_DIR)/%.lib: $(KIT_LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	@awk '!(prev ~ /timing_type : combinational/ && $$0 ~ /^ *when : "\(ENA\) \+ \(!ENA \* SE\)";$$/) {print} {prev = $$0}' $< > $@.new; \
+	    removed=$$(( $$(wc -l < $<) - $$(wc -l < $@.new) )); \
+	    if [ $$removed -ne 10 ]; then echo "gap: $< lost $$removed lines, not the 10 clock gate conditions"; rm $@.new; exit 1; fi
+	@mv $@.new $@
+$(GAP_DIR)/%.tsv: $(GAP_DEF) flow/gap.tcl $(LAYOUT_COMMON) $(GAP_SEQ_LIBS) $(if $(filter-out extract,$(GAP_SPEF_DIR)),$(GAP_SPEF_DIR)/SS.spef $(GAP_SPEF_DIR)/FF.spef)
+	@mkdir -p $(@D)
+	$(call run_stage,gap_$*,env VOX_GRADE=$(GRADE) GAP_THREADS=$(GAP_THREADS) GAP_DEF=$(GAP_DEF) GAP_SEQ_DIR=$(GAP_SEQ_DIR) \
+	    GAP_MODE=$(firstword $(subst _, ,$*)) GAP_CORNER=$(call gap_corner,$(lastword $(subst _, ,$*))) \
+	    $(if $(filter extract,$(GAP_SPEF_DIR)),GAP_SPEF=extract,$(if $(GAP_SPEF_DIR),GAP_SPEF=$(GAP_SPEF_DIR)/$(lastword $(subst _, ,$*)).spef)) \
+	    GAP_OUT=$@.new $(OPENROAD) -no_splash -exit flow/gap.tcl)
+	@mv $@.new $@
+$(GAP_DIR)/gap.rst: $(GAP_TABLES) scripts/gap_table.py
+	$(PYTHON) scripts/gap_table.py "$(GAP_TITLE)" $(GAP_TABLES) > $@.new
+	@mv $@.new $@
+gap: $(GAP_DIR)/gap.rst
+	@cat $<
+gap-base:
+	$(MAKE) --no-print-directory -j 6 gap GAP_DIR=build/gap/base GAP_DEF=$(FINAL_DIR)/vox.def \
+	    GAP_SPEF_DIR=build/signoff/vox/parasitics GAP_TITLE="Routed 1.0 GHz base at the grade's constraints"
+gap-grade-place:
+	$(MAKE) --no-print-directory -j 6 gap GAP_DIR=$(GRADE_DIR)/gap/place GAP_DEF=$(GRADE_FLOW)/place/vox.def \
+	    GAP_SPEF_DIR= GAP_TITLE="The grade's placement, ideal clocks"
+# The grade's synthesis placed with the 1.0 GHz settings and the 1.2 pins,
+# in a folder of its own
+GRADE_FIRST := $(GRADE_DIR)/first
+gap-grade-first:
+	$(MAKE) --no-print-directory grade-place GRADE_FLOW=$(GRADE_FIRST)/flow GRADE_SETTINGS_FILE= GRADE_PICTURES=$(GRADE_FIRST)/vox
+	$(MAKE) --no-print-directory -j 6 gap GAP_DIR=$(GRADE_FIRST)/gap GAP_DEF=$(GRADE_FIRST)/flow/place/vox.def \
+	    GAP_SPEF_DIR= GAP_TITLE="The grade's synthesis placed with the 1.0 GHz settings, ideal clocks"
+gap-grade-final:
+	$(MAKE) --no-print-directory -j 6 gap GAP_DIR=$(GRADE_DIR)/gap/final GAP_DEF=$(GRADE_FINAL)/vox.def \
+	    GAP_SPEF_DIR=build/signoff/vox-1100/parasitics GAP_TITLE="The grade's routed layout"
+
+# The grade's hand-off views, written and read back as the 1.0 GHz block's,
+# and its LEF against the 1.0 GHz LEF: outline, pins and supply pins equal
+GRADE_VIEWS := $(GRADE_DIR)/views
+.PHONY: grade-lef-compare
+grade-views: grade-gds
+	$(MAKE) --no-print-directory views VIEWS_DIR=$(GRADE_VIEWS) VIEWS_BUILD=$(GRADE_FLOW) VOX_GRADE=$(GRADE)
+	$(MAKE) --no-print-directory grade-lef-compare
+grade-lef-compare: $(VIEWS_DIR)/vox.lef $(GRADE_VIEWS)/vox.lef
+	$(PYTHON) scripts/compare_lef.py $(VIEWS_DIR)/vox.lef $(GRADE_VIEWS)/vox.lef

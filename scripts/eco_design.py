@@ -1,5 +1,11 @@
 """Writes the design description of a patched copy: every listed file that
-the copy holds is named there, every other path is kept."""
+the copy holds is named there, every other path is kept.
+
+    eco_design.py SOURCE ROOT [--clock PORT=NS ...]
+
+Each --clock sets the period and target of a clock of the description, for
+a speed grade of the block; every clock it names must be in SOURCE."""
+import argparse
 import json
 import os
 import sys
@@ -11,8 +17,26 @@ def relocate(path, root):
 
 
 def main():
-    source, root = sys.argv[1], sys.argv[2]
+    parser = argparse.ArgumentParser()
+    parser.add_argument("source")
+    parser.add_argument("root")
+    parser.add_argument("--clock", action="append", default=[], metavar="PORT=NS")
+    args = parser.parse_args()
+    source, root = args.source, args.root
     design = json.load(open(source))
+    clocks = {clock["port"]: clock for clock in design["clocks"]}
+    for setting in args.clock:
+        port, _, period = setting.partition("=")
+        if port not in clocks:
+            sys.exit(f"eco_design: {source} has no clock {port}")
+        try:
+            period_ns = float(period)
+        except ValueError:
+            sys.exit(f"eco_design: {setting} gives no period in ns")
+        if not period_ns > 0:
+            sys.exit(f"eco_design: {setting} gives no period in ns")
+        clocks[port]["period_ns"] = period_ns
+        clocks[port]["target_ns"] = period_ns
     design["files"] = [relocate(path, root) for path in design["files"]]
     design["inc"] = [relocate(path, root) for path in design["inc"]]
     bench = design["bench"]

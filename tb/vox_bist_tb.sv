@@ -130,17 +130,22 @@ module vox_bist_tb;
     end
   end
 
-  // clocks from one root: axi_clk rises on every second rising edge of clk
+  // clocks from one root: axi_clk rises on every second rising edge of clk;
+  // +period_ns sets clk's period (1 ns by default)
   longint cycle;
+  real period_ns;
 
   initial begin
+    period_ns = 1.0;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    $display("clk period %0.3f ns", period_ns);
     clk = 1'b0;
     axi_clk = 1'b0;
     forever begin
-      #0.5;
+      #(period_ns / 2.0);
       clk = 1'b1;
       axi_clk = ~axi_clk;
-      #0.5;
+      #(period_ns / 2.0);
       clk = 1'b0;
     end
   end
