@@ -347,7 +347,9 @@ $(VIEWS_DIR)/check/model_%.rpt: $(VIEWS_DIR)/check/flat_%.tsv $(VIEWS_DIR)/vox_%
 # its sign-off beside the project's own checks of the targets that sign-off
 # does not measure, on the ECO's layout; then the hand-off views from the
 # ECO's database. Then the 1.1 GHz grade to GDS, its sign-off beside its own
-# checks, and its views. The sign-offs run one after the other, since two
+# checks, and its views, and last the tables of endpoints by class at the
+# grade's constraints: the routed 1.0 GHz base, the grade's synthesis placed
+# with the 1.0 GHz settings, and the grade's routed layout. The sign-offs run one after the other, since two
 # side by side took 42 GB of the machine's 47. Each records its main figures
 # in runs/signoff.csv, to be committed with it.
 # The runs have no prerequisites of their own, so that only one make at a
@@ -364,6 +366,7 @@ signoff:
 	$(MAKE) --no-print-directory grade-gds || exit 1; \
 	$(MAKE) --no-print-directory -k -j 2 --output-sync=target signoff-1100-run grade-own-checks || failed=1; \
 	$(MAKE) --no-print-directory grade-views || failed=1; \
+	$(MAKE) --no-print-directory gap-base gap-grade-first gap-grade-final || failed=1; \
 	test $$failed -eq 0
 signoff-base: gds
 	$(MAKE) --no-print-directory signoff-base-run
