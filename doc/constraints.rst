@@ -2,9 +2,10 @@ Constraints
 ===========
 
 The block is timed in three modes, and each has its own top file in
-``constraints/``. A mode file sets the two clock periods, reads
+``constraints/``. A mode file sets the two clock periods and its port
+budgets (at speed from ``vox_grades.sdc``, see Speed grades), reads
 ``vox_clocks.sdc`` for the clocks and the BIST select pin, sets any case
-analysis and its port budgets, and then reads ``vox_ports.sdc`` for drivers,
+analysis, and then reads ``vox_ports.sdc`` for drivers,
 loads, derates and port delays. Times are in ps and loads in fF, as the
 ASAP7 libraries give them. Synthesis and the layout stages that time the
 design read ``vox_func.sdc``, and sign-off reads all three, one mode at a
@@ -312,6 +313,74 @@ This only works while the port registers stay near the mean. The
 specification asks for 30 ps, which the flow's clock tree report shows but
 no check enforces, and sign-off's own bar is 5% of the period. signoff-4
 measured 22.3 ps on ``clk`` and 2.3 ps on ``axi_clk`` at SS.
+
+Speed grades
+------------
+
+The block has two speed grades, 1.0 GHz and 1.1 GHz, with the same mode
+files. ``vox_grades.sdc`` holds each grade's clock periods and works out its
+at-speed port budgets, and ``vox_func.sdc`` and ``vox_bist.sdc`` take them
+from there; ``vox_shift.sdc`` sets its own 10,000 ps periods and 4,000 ps
+budgets, which no grade changes. The grade is named by the variable
+``VOX_GRADE``, as a Tcl or an environment variable, and is 1,000 unless it
+is set, so the 1.0 GHz block's constraints are those of 1.0 and 1.1 unchanged:
+its final DEF came out byte for byte the same after the move (SHA-256
+``fd0799df...`` before and after). The ``vox-1100`` sign-off configuration
+sets ``VOX_GRADE = 1100`` in each mode's ``vars``, and the make targets of
+the grade set it for synthesis, every layout stage and the views. The case
+analysis, the derates, the drivers and loads, and so the three exceptions
+and their reasons, are the same at both grades.
+
+A budget whose outside is a neighbour's logic on the same clock keeps its
+share of that clock's period, rounded to the ps. The NPU stream is a route
+across the die, whose wire does not shrink with the clock, so ``bev_``
+keeps 650 ps outside at both grades, and the block's share of that cycle
+falls from 350 to 259 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 14 14 24
+
+   * - Figure (``func`` and ``bist``)
+     - Variable
+     - 1.0 GHz
+     - 1.1 GHz
+     - Rule
+   * - ``clk`` period
+     - ``core_period``
+     - 1,000 ps
+     - 909 ps
+     -
+   * - ``axi_clk`` period
+     - ``axi_period``
+     - 2,000 ps
+     - 1,818 ps
+     - twice ``clk``
+   * - Point input and ``pt_ready``
+     - ``pt_budget``
+     - 450 ps
+     - 409 ps
+     - 45% of ``clk``
+   * - Scatter output and ``bev_ready``
+     - ``bev_budget``
+     - 650 ps
+     - 650 ps
+     - fixed: the wire across the die
+   * - AXI4-Lite
+     - ``axi_budget``
+     - 800 ps
+     - 727 ps
+     - 40% of ``axi_clk``
+   * - Resets, scan and BIST pins
+     - ``misc_budget``
+     - 500 ps
+     - 455 ps
+     - 50% of ``clk``
+
+Uncertainty stays at 30 ps for setup and 8 ps for hold at both grades, and
+every port has 4,000 ps in ``shift``. The port registers must stay within
+30 ps of the mean clock arrival at the 1.1 GHz grade too, since the budgets
+count from it.
 
 Sign-off configuration
 ----------------------

@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work, by readers
 who had no part in it and who worked concrete cases through it. A second
-reading of the plan added R12 to R15, and R16 and R17 were found in the
-release 1.1 RTL. Each row gives the failing case as it stood in the plan or
+reading of the plan added R12 to R15, R16 and R17 were found in the
+release 1.1 RTL, and R18 to R21 in the plan of the 1.1 GHz grade. Each row gives the failing case as it stood in the plan or
 the RTL, its severity, the fix now in the specification, and the testbench
 run (``+test=NAME``) or flow run that covers it.
 
@@ -183,3 +183,44 @@ run (``+test=NAME``) or flow run that covers it.
        263 ps after the pin, and the output buffer of ``pt_ready`` takes
        58 ps. The interface specification states the loss.
      - interface specification, section Resets
+   * - R18
+     - medium
+     - The 1.1 GHz grade brings a third sign-off configuration and a locked
+       testbench whose open list is ``tb/pending``. A second open list,
+       ``signoff/pending``, beside it stops every sign-off run, of all three
+       configurations.
+     - One open list, ``tb/pending``, which the lock governs; the released
+       configurations ``vox`` and ``vox-eco`` take no row, and the grade's
+       misses, if any, go there.
+     - ``signoff run --only lock`` of all three configurations in CI
+       (``ci-function``, ``ci-eco-function``, ``ci-1100-function``)
+   * - R19
+     - high
+     - Scaling every port budget with the period would give the NPU stream
+       585 ps outside at 1.1 GHz. Its outside is a route across the die
+       whose wire does not shrink with the clock, so the block would meet a
+       budget that the top then misses.
+     - ``bev_`` keeps 650 ps outside at both grades, and the block has 259 ps
+       of the 909 ps cycle (Constraints, section Speed grades).
+     - the grade's sign-off (``slack``, ``bev_ready`` its tightest port
+       path), and the tables by class in the closure record of the grade
+   * - R20
+     - medium
+     - A fixed macro load of 4 and 2 mW, set for 1.0 GHz, understates the
+       grade's IR drop, and the top, whose drop adds to the block's over an
+       unchanged hookup, would count on headroom that is not there.
+     - 4.4 and 2.2 mW per active macro at 1.1 GHz, scaled with the access
+       rate, in the grade's limits; the integration notes give the block's
+       drop at 1.1 GHz and the share of the 3% left to the top.
+     - the grade's sign-off ``ir``
+   * - R21
+     - high
+     - Pins placed again within their bands at the grade's first floorplan
+       would land elsewhere in the band, so the grade's LEF would differ
+       from the 1.0 GHz LEF and the top could not take either grade.
+     - Every pin of the grade takes its exact position from the 1.0 GHz
+       base's final DEF (``PIN_DEF``), from the first placement on; the
+       README gives the grade's targets against its measured figures beside
+       the 1.0 GHz table.
+     - ``make grade-lef-compare``: outline, pins and supply pins of the
+       grade's LEF against the 1.0 GHz LEF

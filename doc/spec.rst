@@ -606,3 +606,95 @@ banks (about 2,450 flip-flops with their read-back), the twenty wrappers and
 the pipeline registers that 1.0 GHz needs at the slow corner account for most
 of the difference; no target was changed for it. At 52% the outline is a core
 of 379.08 x 189.54 um (702 rows) inside a die of 383.40 x 193.86 um.
+
+Speed grade
+-----------
+
+Release 1.3 adds a 1.1 GHz grade of the block, ``vox-1100``, for a receiver
+whose ADC samples at 1.1 GHz. It has the released function (the frozen RTL
+with both patches of ``eco/`` applied in order, the ECO's patched copy),
+synthesized and laid out afresh at its own clocks, and the 1.0 GHz block's
+outline, pins and power hookup, so that the top can take either grade. The
+1.0 GHz block, its base and its metal-only ECO, stays as released.
+
+Targets
+~~~~~~~
+
+``clk`` runs at 0.909 ns and ``axi_clk`` at 1.818 ns in ``func`` and
+``bist``, with scan shift at 10 ns. Uncertainty (30 ps setup, 8 ps hold),
+the 5% derates, and setup at SS with hold at SS and FF are those of 1.0 GHz.
+A port budget whose outside is a neighbour's logic on the same clock keeps
+its share of the period: 409 ps for ``pt_``, 727 ps of ``axi_clk`` for
+``s_axi_``, and 455 ps for the other at-speed pins. The stream to the NPU
+crosses the die, and its wire does not shrink with the clock, so ``bev_``
+keeps 650 ps outside and the block has 259 ps of the cycle, 229 ps after
+uncertainty. Every port has 4.0 ns in shift (Constraints, section Speed
+grades). The IR analysis loads each active macro with its 1.0 GHz figure
+scaled with the access rate, 4.4 mW for a 256x128 and 2.2 mW for the 128x64,
+against the same 3% per rail. Every other target is that of 1.0 GHz: SLVT at
+most 25% of cells, 52% starting utilization, 16 scan chains within 2%, March
+C- on all 20 macros within 8,000 cycles with the stuck-bit acceptance on the
+RTL and the final netlist, at most 47.6 cycles a point, the 1.0 GHz outline
+(74,326 um2 at most), signals on M1 to M7 and supplies on M8 and M9, and the
+spare plan of section Spare cells.
+
+The gap
+~~~~~~~
+
+Two tables in the run record of the grade's closure (``runs/grade-1100.rst``)
+set the plan. Timed at the grade's constraints, the routed 1.2 base (its
+netlist with sign-off's parasitics, every mode, SS and FF) fails setup at
+305 endpoints in ``func`` and ``bist``, worst -55.2 ps, with no hold miss:
+
+- register to register in the encoder (165, worst -50.5 ps), the scatter
+  unit (63, -55.2 ps), the sector window (32, -37.5 ps), binning (7,
+  -30.1 ps) and the register bank (1, -2.6 ps);
+- ``bev_ready`` into the scatter unit's skid buffer and its clock gates (37,
+  -55.1 ps); the ``bev_`` outputs keep +29.7 ps;
+- no macro class: macro read data to registers has no endpoint within
+  100 ps of failing, and the paths into the macros keep +35.1 ps in
+  ``bist`` and +23.8 ps of hold at FF.
+
+The grade's own synthesis at 0.909 ns, placed with the 1.0 GHz settings and
+the 1.2 pins, leaves 53 failing endpoints in ``func`` with ideal clocks:
+the encoder (40, -64.4 ps), the register bank (12, -40.4 ps) and
+``bev_ready`` (1, -24.9 ps). Binning, the window and the scatter unit already
+pass there (+47.3, +11.6 and +8.9 ps).
+
+Plan
+~~~~
+
+Each step names the class that it is for and what it was meant to gain.
+The figures are those of the runs in the closure record.
+
+#. Synthesis at the grade's clock. The 1.0 GHz netlist's logic depth is the
+   cause of the register-to-register misses of binning, the window and the
+   scatter unit; synthesized at 0.909 ns they pass at placement (above).
+   The encoder's multiply-accumulate and requantization paths, and the
+   register bank's read mux, stay short at placement, since synthesis has
+   no wires.
+#. Repair margin of 20 ps, from 10, at placement and after the clock tree,
+   for the encoder and the register bank and for ``bev_ready``. With 10 ps
+   the placement ended at -64.4 ps (53 failing, TNS -1,648 ps); with 20 ps
+   it ended with no failing endpoint (encoder +29.2 ps, register bank
+   +51.0 ps, ``bev_ready`` +41.7 ps, worst +24.7 ps in the scatter unit),
+   and the routed layout gained about 9 ps on the encoder's accumulators
+   and 14 ps on ``bev_ready`` against the same flow with 10 ps, in the
+   flow's own extraction.
+#. ``bev_ready``'s limit is the scatter unit's clock gates: the gate's clock
+   pin sits about 78 ps ahead of the registers' mean, from which the budget
+   counts, and the gate's enable needs 49 ps of setup, so the port's logic
+   has about 100 ps. The repair at 20 ps keeps that cone to two gates after
+   an SLVT input buffer. No port register moves from the mean (24 ps
+   spread against the 30 ps allowed), which the budgets need.
+#. Hold margin of 13 ps, from 10. Routing took 2.5 ps of the hold margin at
+   FF in the first routed run (+7.5 ps at sign-off); 13 ps leaves at least
+   the 1.0 GHz block's 10 ps after routing, for the top, where hold inside a
+   block reads a few ps worse than alone.
+#. Kept from 1.0 GHz, since the table shows no miss in their classes: the
+   SLVT clock tree with its clusters and skew target, the macros' clock
+   advance of 80 ps at SS (macro classes pass with margin), the floorplan
+   and its channels, and the 1.2 pins at their exact positions (no port
+   class is limited by wire: ``pt_`` inputs keep about +96 ps).
+   Vt is left to repair's swaps within the 25% SLVT limit (about 20% of
+   cells).

@@ -624,3 +624,40 @@ out of a cluster (``spare cluster 5: 2 nand2, not 3``), a cluster moved
 flip-flop's data and clock pins cut, a wrong cell, a name that does not
 parse, the spares removed (``no spare cells``) and a share range that
 excludes the measured one.
+
+Speed grade
+-----------
+
+The 1.1 GHz grade runs the locked testbench unchanged at 0.909 ns: its
+design description, made by ``make grade-src`` from the patched copy's,
+carries the grade's clocks, and ``make ci-1100-function`` runs sign-off's
+lock, design and bench checks on it in CI (nine runs, 32.162 cycles a
+point and 2,566 BIST cycles, as at 1.0 GHz; the simulator applies 0.91 ns).
+``make grade-own-checks`` runs on the grade's layout what ``make
+own-checks`` runs on the ECO's: the scan shift simulation and chain check,
+the BIST acceptance run on the grade's final netlist with ``clk`` at
+0.909 ns (``BIST_PERIOD``; the bench's clock period is a plusarg, 1 ns by
+default), the extended four-state check and the BIST start case on the
+patched copy, the SLVT, utilization and pin checks on the final DEF, and
+the floorplan check with the spare plan on the grade's placed DEF. The port
+registers' spread around the mean clock arrival is sign-off's ``clocks``
+check, and latency and skew, for which the specification gives no limit,
+are its figures.
+
+``scripts/compare_lef.py`` holds the grade's LEF to the 1.0 GHz LEF: the
+macro's name, class, origin, size and symmetry, and every pin with its
+direction, use and shapes, supply pins included; obstructions are counted
+only. It was seen to fail on copies of the 1.0 GHz LEF with one pin's shape
+moved by 48 nm (``pin bev_ready: shapes differs``), the die 0.14 um
+taller, a pin removed, and an unknown statement in the macro (which it
+cannot read and so fails).
+
+``flow/gap.tcl`` and ``scripts/gap_table.py`` write the tables of endpoints
+by class. The table fails on a file without its header, a row that does not
+parse, and a mode and corner missing from the set (each seen), and the
+timing session fails on a missing constraints file or library (seen with
+a mode that has no file and a library folder that does not exist). The
+sequential libraries that it reads are copies without the clock gates'
+conditions on their clock arcs, as sign-off reads them; the copy fails
+unless it takes out exactly ten lines from each library, which it did when
+its first pattern took forty.

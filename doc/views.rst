@@ -46,6 +46,19 @@ unless they name another layout.
      - OpenSTA: ``func`` timed flat and with the model, ``shift`` and
        ``bist`` read for their names only
 
+The 1.1 GHz grade
+-----------------
+
+``make grade-views`` writes the same six views of the 1.1 GHz grade's final
+layout (``build/vox-1100/flow/final/``) into ``build/vox-1100/views/``,
+with the grade's constraints (``VOX_GRADE=1100``: 0.909 ns and 1.818 ns, and
+the grade's port budgets) for the Liberty models and the SDC, and reads
+each one back as above. It then runs ``make grade-lef-compare``, which
+holds the grade's LEF to the 1.0 GHz LEF of ``build/views/``: outline,
+every pin's shapes, and the supply pins must be equal, so that the top can
+take either grade in the same place (see the test plan, section Speed
+grade). ``make signoff`` writes both sets.
+
 Building
 --------
 
