@@ -16,7 +16,74 @@ signoff``) from a clean checkout of commit 4441657. They hold for release
 1.1 as well, because its ECO keeps the ports, pins, outline, placement and
 clock tree of that layout, as the frozen check of signoff-5 shows. Figures
 that 1.1 changed name signoff-5, its release run from a clean checkout of
-commit 4d8bb7b.
+commit 4d8bb7b. Figures of the 1.1 GHz grade name signoff-7, the release run
+of 1.3.
+
+Speed grade 1.1 GHz (release 1.3)
+---------------------------------
+
+Release 1.3 adds a second grade of the block, ``vox-1100``, with ``clk`` at
+1.1 GHz (0.909 ns) and ``axi_clk`` at half of it (1.818 ns). It has the
+function of the 1.2 ECO (the frozen RTL with both patches), laid out afresh,
+and the 1.0 GHz block's outline, pins, LEF and power hookup, so the top can
+take either grade into the same place. Its views come from ``make
+grade-views`` (Hand-off views, section The 1.1 GHz grade).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - What the top changes
+     - For the 1.1 GHz grade
+   * - Clocks
+     - ``clk`` 909 ps and ``axi_clk`` 1,818 ps, from one root with
+       ``axi_clk`` rising on every second edge of ``clk``, as at 1.0 GHz.
+       The block's clock latency at SS is 299 ps (1.0 GHz: 302 ps),
+       so the top balances its tree to that figure.
+   * - Port budgets
+     - ``pt_`` 409 ps, ``s_axi_`` 727 ps, the other at-speed pins 455 ps
+       outside the block; ``bev_`` keeps 650 ps, since its route across the
+       die does not shrink with the clock. The block meets all of them
+       (Port timing).
+   * - Liberty and SDC
+     - ``vox_SS.lib``, ``vox_FF.lib`` and the three SDC files of the grade,
+       written from the grade's constraints; the 1.0 GHz ones do not serve.
+   * - GDS, netlist, SPEF
+     - the grade's own: a new synthesis and layout, with 59,363 at synthesis of the patched RTL at 0.909 ns; 69,588 placed with the tree, repair and the spares placed
+       cells against 69,291 at 1.0 GHz; the scan chains hold 860 or 861
+       flops each, but in another order, so the scan patterns are the
+       grade's own.
+   * - Power
+     - 164.6 mW (macros 147.5 mW, clock 9.8 mW) mW on the workload run at 1.1 GHz (149.0 mW at 1.0 GHz),
+       estimates with the macros at 4.4 and 2.2 mW each.
+   * - What stays
+     - the outline (383.40 x 193.86 um), every pin at its exact position
+       and layer, the supply pins on M8 and M9, and so the LEF: ``make
+       grade-lef-compare`` finds the grade's LEF equal to the 1.0 GHz LEF in
+       outline, 355 signal pins and both supply pins (signoff-7).
+
+The block's static IR drop at 1.1 GHz, with each active macro loaded at 4.4
+or 2.2 mW, and what remains of the 3% for the top's own grid, since the
+drops add and the hookup is unchanged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Block's worst drop, 1.1 GHz
+     - Left for the top, 1.1 GHz
+     - Left for the top, 1.0 GHz
+     - Run
+   * - VDD
+     - 2.39% (16.7 mV)
+     - 0.61% (4.3 mV)
+     - 0.82%
+     - signoff-7
+   * - VSS
+     - 1.88% (13.1 mV)
+     - 1.12% (7.9 mV)
+     - 1.29%
+     - signoff-7
 
 Release 1.2
 -----------

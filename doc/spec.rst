@@ -698,3 +698,17 @@ The figures are those of the runs in the closure record.
    class is limited by wire: ``pt_`` inputs keep about +96 ps).
    Vt is left to repair's swaps within the 25% SLVT limit (about 20% of
    cells).
+
+Result
+~~~~~~
+
+The release run signoff-7 gave SIGNOFF PASS for ``vox-1100``. Against the
+first routed run with the 1.0 GHz settings (try0), the grade's settings took
+setup at SS from +13.3 to +28.3 ps (``bev_ready`` into the scatter unit's
+clock gates, still the worst path), the encoder from +24.5 to +32.2 ps and
+the scatter unit from +32.6 to +45.7 ps, and hold at FF from +7.5 to
++11.7 ps, for 1,237 hold buffers against 711 and 69,588 placed cells
+against 70,185. Port registers stay within 21.2 ps of the mean, the clock
+latency is 299 ps at SS with 40 ps of skew, SLVT is 19.84% of cells, and
+the static IR drop with the grade's macro loads is 2.39% on VDD and 1.88% on
+VSS. No class needed an ECO, and none is open.

@@ -16,3 +16,7 @@ signoff-5 vox-eco,4d8bb7b,signoff,26.6,0.0,,9.5 FF,0,0,10972,58913,signoff-5.rst
 eco-2,07e5137,signoff,35.8,0.0,,10.1 FF,0,0,10975,59437,eco-2.rst
 signoff-6 vox,939433e,signoff,35.8,0.0,,10.1 FF,0,0,10975,59437,signoff-6.rst
 signoff-6 vox-eco,939433e,signoff,35.4,0.0,,10.1 FF,0,0,10975,59107,signoff-6.rst
+grade-1100 try0,27be493,signoff,13.3,0.0,,7.5 FF,0,,11289,59383,grade-1100.rst
+signoff-7 vox,33b536e,signoff,35.8,0.0,,10.1 FF,0,0,10975,59437,signoff-7.rst
+signoff-7 vox-eco,33b536e,signoff,35.4,0.0,,10.1 FF,0,0,10975,59107,signoff-7.rst
+signoff-7 vox-1100,33b536e,signoff,28.3,0.0,,11.7 FF,0,0,11114,59363,signoff-7.rst
