@@ -6,8 +6,8 @@
 kind = "block"
 kit = "asap7"
 
-# The same RTL as the 1.0 GHz block, about 59,500 cells; the ceiling is twice
-# the specification's 50,000.
+# The released function, about 59,500 cells with the macro clock gates; the
+# ceiling is twice the specification's 50,000.
 cells = 100000
 
 [limits]
@@ -97,3 +97,9 @@ max = 8000
 [[goal]]
 figure = "die_area_um2"
 max = 74326
+
+# Power on the workload run: the top budgets the block at the 1.0 GHz block's
+# 149.0 mW, so the faster grade must fit the same figure
+[[goal]]
+figure = "power_mw"
+max = 149.0
