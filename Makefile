@@ -516,12 +516,23 @@ GRADE_CLOCKS := clk=0.909 axi_clk=1.818
 GRADE_PIN_DEF ?= $(FINAL_DIR)/vox.def
 GRADE_SETTINGS_FILE ?= flow/grade_$(GRADE).tcl
 GRADE_PICTURES ?= doc/vox_$(GRADE)
-GRADE_VARS = FLOW_BUILD=$(GRADE_FLOW) RTL="$(ECO_RTL)" VOX_GRADE=$(GRADE) GRADE_SETTINGS=$(GRADE_SETTINGS_FILE) \
+# The grade's source: the patched copy of the ECO with the grade's own
+# patches (grade/*.patch, in name order) applied, in GRADE_SRC. The 1.0 GHz
+# RTL, eco/ and the ECO's copy stay as they are.
+GRADE_PATCHES := $(sort $(wildcard grade/*.patch))
+GRADE_RTL := $(addprefix $(GRADE_SRC)/,$(RTL))
+GRADE_VARS = FLOW_BUILD=$(GRADE_FLOW) RTL="$(GRADE_RTL)" VOX_GRADE=$(GRADE) GRADE_SETTINGS=$(GRADE_SETTINGS_FILE) \
     PIN_DEF=$(GRADE_PIN_DEF) PICTURES=$(GRADE_PICTURES)
 GRADE_MAKE = $(MAKE) --no-print-directory $(GRADE_VARS)
-$(GRADE_SRC)/design.json: $(ECO_SRC)/design.json design.json scripts/eco_design.py
+$(GRADE_SRC)/inputs.sha256: $(ECO_SRC)/design.json $(ECO_SRC)/inputs.sha256 $(GRADE_PATCHES) design.json scripts/eco_design.py FORCE
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/eco_design.py design.json $(ECO_SRC) $(addprefix --clock ,$(GRADE_CLOCKS)) > $@
+	$(stamp)
+$(GRADE_SRC)/design.json: $(GRADE_SRC)/inputs.sha256
+	rm -rf $(GRADE_SRC)/rtl $(GRADE_SRC)/tb
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(GRADE_SRC)/
+	for patch in $(GRADE_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(GRADE_SRC) < $$patch || exit 1; done
+	$(PYTHON) scripts/eco_design.py design.json $(GRADE_SRC) $(addprefix --clock ,$(GRADE_CLOCKS)) > $@
+$(GRADE_RTL): $(GRADE_SRC)/design.json
 grade-src: $(GRADE_SRC)/design.json
 grade-%: $(GRADE_SRC)/design.json $(GRADE_PIN_DEF) FORCE
 	$(GRADE_MAKE) $*
@@ -540,13 +551,25 @@ ci-1100-early:
 	$(MAKE) --no-print-directory grade-place GRADE_PIN_DEF=$(PLACE_DIR)/vox.def
 	$(SIGNOFF) run signoff/vox_1100.toml --early $(GRADE_FLOW)/place/vox.def --out $(CI_DIR)/early-1100
 
-# The project's own checks on the grade's layout; the four-state check and
-# the BIST start case on the patched copy are the ECO's own
+# The four-state check and the BIST start case on the grade's source
+.PHONY: grade-xcheck grade-bist-start
+grade-xcheck: $(GRADE_SRC)/design.json
+	$(MAKE) --no-print-directory xcheck XCHECK_RTL="$(GRADE_RTL)" XCHECK_TB=$(GRADE_SRC)/tb/vox_xcheck_tb.sv XCHECK_DIR=$(GRADE_DIR)/xcheck
+grade-bist-start: $(GRADE_SRC)/design.json
+	@mkdir -p $(GRADE_DIR)/bist_start
+	@timeout 300 $(SIM_RUN) vox_bist_start_tb $(addprefix $(GRADE_SRC)/,$(SIM_MODELS)) $(GRADE_RTL) $(GRADE_SRC)/tb/vox_bist_start_tb.sv \
+	    > $(GRADE_DIR)/bist_start/bist_start.log 2>&1; \
+	    status=$$?; grep -v '^ *Time:' $(GRADE_DIR)/bist_start/bist_start.log | tail -6; \
+	    test $$status -eq 0 && grep -q '^BIST START PASS' $(GRADE_DIR)/bist_start/bist_start.log
+
+# The project's own checks on the grade's layout
 grade-own-checks: grade-gds
-	$(MAKE) --no-print-directory eco-xcheck
-	$(MAKE) --no-print-directory eco-bist-start
+	$(MAKE) --no-print-directory grade-xcheck
+	$(MAKE) --no-print-directory grade-bist-start
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(GRADE_FINAL)/vox.v SCAN_SIM_DIR=$(GRADE_DIR)/scan_sim
-	$(MAKE) --no-print-directory bist-accept BIST_NETLIST=$(GRADE_FINAL)/vox.v BIST_TB=$(ECO_SRC)/tb/vox_bist_tb.sv \
+	$(MAKE) --no-print-directory bist-accept DESIGN_JSON=$(GRADE_SRC)/design.json BIST_TB=$(GRADE_SRC)/tb/vox_bist_tb.sv \
+	    BIST_DIR=$(GRADE_DIR)/bist_accept_rtl BIST_PERIOD=0.909
+	$(MAKE) --no-print-directory bist-accept BIST_NETLIST=$(GRADE_FINAL)/vox.v BIST_TB=$(GRADE_SRC)/tb/vox_bist_tb.sv \
 	    BIST_DIR=$(GRADE_DIR)/bist_accept BIST_PERIOD=0.909
 	$(MAKE) --no-print-directory check-scan SCAN_DEF=$(GRADE_FINAL)/vox.def
 	$(MAKE) --no-print-directory check-slvt SLVT_NETLIST=$(GRADE_FINAL)/vox.def
@@ -619,3 +642,7 @@ grade-views: grade-gds
 	$(MAKE) --no-print-directory grade-lef-compare
 grade-lef-compare: $(VIEWS_DIR)/vox.lef $(GRADE_VIEWS)/vox.lef
 	$(PYTHON) scripts/compare_lef.py $(VIEWS_DIR)/vox.lef $(GRADE_VIEWS)/vox.lef
+
+# Checks of the grade's macro clock gates and power by activity
+-include mk/gate_check.mk
+-include mk/power.mk
