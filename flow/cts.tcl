@@ -11,6 +11,9 @@ set_dont_touch [get_cells $bist_select_cell]
 # repair covers the paths of every mode.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis $bist_select
+if {!$scan_enable_at_speed} {
+    set_false_path -setup -from [get_ports scan_en]
+}
 source $platform/setRC.tcl
 dict for {layer resistance} $upper_layer_rc {
     set_layer_rc -layer $layer -resistance $resistance
@@ -28,15 +31,29 @@ set clock_net [$block findNet clk]
 
 # The macros' clock pins stay off the tree builder's sinks. It would balance
 # them against the registers, and their inputs then need hold buffers by the
-# thousand.
+# thousand. A macro behind its own clock gate (the 1.1 GHz grade) is taken
+# off at the gate's clock pin, so that the gate sits inside the macro's early
+# branch.
 set macros {}
+set entries {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         set pin [$inst findITerm clk]
-        if {[$pin getNet] ne $clock_net} {
-            error "[$inst getName]: clock pin not on clk"
+        set net [$pin getNet]
+        if {$net ne $clock_net} {
+            set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+            if {$driver eq "NULL" || ![string match ICGx*_ASAP7_75t_* [[[$driver getInst] getMaster] getName]]} {
+                error "[$inst getName]: clock pin neither on clk nor behind a clock gate"
+            }
+            set gate [$driver getInst]
+            if {[[$gate findITerm CLK] getNet] ne $clock_net || [llength [$net getITerms]] != 2} {
+                error "[$inst getName]: clock gate [$gate getName] not on clk or not the macro's own"
+            }
+            $net setSigType CLOCK
+            set pin [$gate findITerm CLK]
         }
         $pin disconnect
+        dict set entries $inst $pin
         lappend macros $inst
     }
 }
@@ -160,7 +177,16 @@ foreach pass {1 2 3 4 5 6} {
             set net [odb::dbNet_create $block $name]
             $net setSigType CLOCK
             [$buffer findITerm Y] connect $net
-            $pin connect $net
+            set entry [dict get $entries $inst]
+            $entry connect $net
+            # A clock gate goes to the macro's pin, its buffer beside it
+            if {$entry ne $pin} {
+                set gate [$entry getInst]
+                $gate setLocation $bx $py
+                $gate setPlacementStatus PLACED
+                set shift [expr {$px < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -2 * $dbu : 2 * $dbu}]
+                $buffer setLocation [expr {$bx + $shift}] $py
+            }
             if {$far} {
                 set feed [odb::dbInst_create $block [$db findMaster $macro_feed_buffer] ${name}_feed]
                 $feed setLocation $bx $ay
@@ -209,6 +235,12 @@ dict for {inst tap} $best_pass {
     [$head findITerm A] disconnect
     [$head findITerm A] connect [lindex $tap 0]
 }
+# Repair may not resize the macros' clock gates
+dict for {inst entry} $entries {
+    if {$entry ne [$inst findITerm clk]} {
+        [$entry getInst] setDoNotTouch 1
+    }
+}
 estimate_parasitics -placement
 puts [format "macro clocks: up to %.1f ps from the aim" $best_worst]
 
@@ -225,6 +257,9 @@ set ::clock_tree_built 1
 read_sdc constraints/vox_func.sdc
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis $bist_select
+if {!$scan_enable_at_speed} {
+    set_false_path -setup -from [get_ports scan_en]
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -244,7 +279,7 @@ foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoi
     }
 }
 set cells_setup [llength [$block getInsts]]
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin $scan_hold_margin
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_setup}]
 detailed_placement
 check_placement

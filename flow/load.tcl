@@ -18,3 +18,24 @@ dict for {corner tag} $corner_tags {
         read_liberty -corner $corner $lib
     }
 }
+
+# Hold repair. Where the scan links take a smaller margin, they are repaired
+# to it first and then kept out of the repair to the full margin.
+proc repair_hold {hold_margin scan_hold_margin} {
+    if {$scan_hold_margin >= $hold_margin} {
+        repair_timing -hold -hold_margin $hold_margin
+        return
+    }
+    repair_timing -hold -hold_margin $scan_hold_margin
+    set links {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set pin [$inst findITerm SI]
+        if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+            lappend links [sta::db_to_sta_pin $pin]
+        }
+    }
+    set_false_path -hold -to $links
+    repair_timing -hold -hold_margin $hold_margin
+    unset_path_exceptions -hold -to $links
+    puts "hold: [llength $links] scan links repaired to $scan_hold_margin ps, the rest to $hold_margin ps"
+}

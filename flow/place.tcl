@@ -20,12 +20,52 @@ set_thread_count $threads
 # run on M5.
 set_wire_rc -clock -layer M5
 
+# A macro's own clock gate stays beside the macro's clock pin while the rest
+# is placed, and is legalized with it afterwards. It drives the macro's pin
+# in its strongest size, which repair may not change.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set macro_gates {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set net [[$inst findITerm clk] getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver eq "NULL" || ![string match ICGx*_ASAP7_75t_* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    set gate [$driver getInst]
+    set box [[$inst findITerm clk] getBBox]
+    set macro_box [$inst getBBox]
+    if {([$box xMin] + [$box xMax]) / 2 < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+        set x [expr {[$macro_box xMin] - 2 * $dbu}]
+    } else {
+        set x [expr {[$macro_box xMax] + $dbu}]
+    }
+    $gate swapMaster [[ord::get_db] findMaster $macro_gate_cell]
+    $gate setDoNotTouch 1
+    $gate setLocation $x [expr {([$box yMin] + [$box yMax]) / 2}]
+    $gate setPlacementStatus FIRM
+    lappend macro_gates $gate
+}
+
 global_placement -timing_driven -density $place_density
+foreach gate $macro_gates {
+    $gate setPlacementStatus PLACED
+}
+puts "placement: [llength $macro_gates] macro clock gates held at their macros' clock pins"
 
 estimate_parasitics -placement
 buffer_ports
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+
+# Scan stitching rewires the gates' test enables; the tree stage holds them
+# again
+foreach gate $macro_gates {
+    $gate setDoNotTouch 0
+}
 
 # Spare cells beside the control units' cells, which repair has moved to
 # where they stay, legalized with the rest

@@ -11,6 +11,9 @@ read_sdc constraints/vox_func.sdc
 # repair covers the paths of every mode.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis $bist_select
+if {!$scan_enable_at_speed} {
+    set_false_path -setup -from [get_ports scan_en]
+}
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 dict for {layer resistance} $upper_layer_rc {
@@ -35,7 +38,7 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 set cells_setup [llength [$block getInsts]]
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin $scan_hold_margin
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_setup}]
 detailed_placement
 check_placement

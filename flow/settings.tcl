@@ -139,7 +139,15 @@ set macro_buffer_delay 60
 # SLVT like the tree.
 set macro_tap_reach 60
 set macro_clock_tolerance 10
+# The macro's own clock gate: the RTL's ICGx1 took 190 ps into the 25 fF
+# clock pin, with a 390 ps slew; this one takes 26 ps, with 30 ps.
+set macro_gate_cell ICGx8DC_ASAP7_75t_SL
 set hold_margin 10
+# scan_en changes only in shift, at 10 ns; the flow times its setup at the
+# functional period as well, unless this is 0. Sign-off times each mode.
+set scan_enable_at_speed 1
+# The scan links' own hold margin, where it is smaller than the others'
+set scan_hold_margin $hold_margin
 
 # Routing
 # Global routing capacity taken off by layer, {LAYERS SHARE ...}
