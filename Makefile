@@ -186,7 +186,7 @@ sim:
 SIGNOFF ?= signoff
 CI_DIR := build/ci
 CI_STEPS := ci-model ci-function xcheck ci-eco-function eco-xcheck eco-bist-start eco-bist-start-prior place lec ci-early check-floorplan check-utilization check-pins check-slvt scan check-scan \
-    ci-1100-function ci-1100-early
+    ci-1100-function ci-1100-early grade-lec grade-xcheck grade-bist-start gate-check gate-check-bad
 ci-model:
 	$(PYTHON) -m unittest discover -s model
 ci-function:
@@ -362,12 +362,25 @@ signoff:
 	$(MAKE) --no-print-directory signoff-base-run || failed=1; \
 	$(MAKE) --no-print-directory eco-gds || exit 1; \
 	$(MAKE) --no-print-directory -k -j 2 --output-sync=target signoff-eco-run own-checks || failed=1; \
+	$(MAKE) --no-print-directory power-eco || failed=1; \
 	$(MAKE) --no-print-directory views || failed=1; \
 	$(MAKE) --no-print-directory grade-gds || exit 1; \
 	$(MAKE) --no-print-directory -k -j 2 --output-sync=target signoff-1100-run grade-own-checks || failed=1; \
+	$(MAKE) --no-print-directory power-grade || failed=1; \
 	$(MAKE) --no-print-directory grade-views || failed=1; \
 	$(MAKE) --no-print-directory gap-base gap-grade-first gap-grade-final || failed=1; \
 	test $$failed -eq 0
+# Workload power by group and the BIST run's power of the ECO and of the
+# grade, each from its sign-off's folder
+.PHONY: power-eco power-grade
+power-eco:
+	$(MAKE) --no-print-directory power-groups POWER_SIGNOFF_DIR=build/signoff/vox-eco POWER_LIMITS=signoff/vox.limits.toml
+	$(MAKE) --no-print-directory -j 2 bist-power BIST_POWER_NETLIST=$(ECO_FINAL_DIR)/vox.v BIST_POWER_SIGNOFF_DIR=build/signoff/vox-eco \
+	    BIST_POWER_LIMITS=signoff/vox.limits.toml BIST_POWER_PERIOD=1.0
+power-grade:
+	$(MAKE) --no-print-directory power-groups POWER_SIGNOFF_DIR=build/signoff/vox-1100 POWER_LIMITS=signoff/vox-1100.limits.toml
+	$(MAKE) --no-print-directory -j 2 bist-power BIST_POWER_NETLIST=$(GRADE_FINAL)/vox.v BIST_POWER_SIGNOFF_DIR=build/signoff/vox-1100 \
+	    BIST_POWER_LIMITS=signoff/vox-1100.limits.toml BIST_POWER_PERIOD=0.909
 signoff-base: gds
 	$(MAKE) --no-print-directory signoff-base-run
 signoff-eco: eco-gds
@@ -551,6 +564,11 @@ ci-1100-early:
 	$(MAKE) --no-print-directory grade-place GRADE_PIN_DEF=$(PLACE_DIR)/vox.def
 	$(SIGNOFF) run signoff/vox_1100.toml --early $(GRADE_FLOW)/place/vox.def --out $(CI_DIR)/early-1100
 
+# Equivalence of the grade's placed netlist with the grade's source
+.PHONY: grade-lec
+grade-lec: $(GRADE_SRC)/design.json
+	$(GRADE_MAKE) lec LEC_DIR=$(GRADE_DIR)/lec
+
 # The four-state check and the BIST start case on the grade's source
 .PHONY: grade-xcheck grade-bist-start
 grade-xcheck: $(GRADE_SRC)/design.json
@@ -571,6 +589,9 @@ grade-own-checks: grade-gds
 	    BIST_DIR=$(GRADE_DIR)/bist_accept_rtl BIST_PERIOD=0.909
 	$(MAKE) --no-print-directory bist-accept BIST_NETLIST=$(GRADE_FINAL)/vox.v BIST_TB=$(GRADE_SRC)/tb/vox_bist_tb.sv \
 	    BIST_DIR=$(GRADE_DIR)/bist_accept BIST_PERIOD=0.909
+	$(MAKE) --no-print-directory gate-check GATE_DIR=$(GRADE_DIR)/gate_check/rtl
+	$(MAKE) --no-print-directory gate-check GATE_NETLIST=$(GRADE_FINAL)/vox.v GATE_DIR=$(GRADE_DIR)/gate_check/netlist
+	$(MAKE) --no-print-directory gate-check-bad GATE_NETLIST=$(GRADE_FINAL)/vox.v GATE_BAD_DIR=$(GRADE_DIR)/gate_check/bad
 	$(MAKE) --no-print-directory check-scan SCAN_DEF=$(GRADE_FINAL)/vox.def
 	$(MAKE) --no-print-directory check-slvt SLVT_NETLIST=$(GRADE_FINAL)/vox.def
 	$(MAKE) --no-print-directory check-utilization UTILIZATION_DEF=$(GRADE_FINAL)/vox.def UTILIZATION_FLAGS=--without-fill
@@ -644,5 +665,5 @@ grade-lef-compare: $(VIEWS_DIR)/vox.lef $(GRADE_VIEWS)/vox.lef
 	$(PYTHON) scripts/compare_lef.py $(VIEWS_DIR)/vox.lef $(GRADE_VIEWS)/vox.lef
 
 # Checks of the grade's macro clock gates and power by activity
--include mk/gate_check.mk
--include mk/power.mk
+include mk/gate_check.mk
+include mk/power.mk
