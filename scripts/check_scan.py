@@ -15,7 +15,7 @@ OUTPUT_PINS = {"Q", "QN", "Y", "CON", "SN", "GCLK", "H", "L"}
 FLOP = re.compile(r"^SDFH")
 PASS_THROUGH = [
     (re.compile(r"^(BUF|HB)"), "A", False),
-    (re.compile(r"^INV"), "A", True),
+    (re.compile(r"^(CK)?INV"), "A", True),
     (re.compile(r"^(DLL|DHL)"), "D", False),
 ]
 
