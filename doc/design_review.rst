@@ -1,12 +1,13 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by readers
-who had no part in it and who worked concrete cases through it. A second
-reading of the plan added R12 to R15, R16 and R17 were found in the
-release 1.1 RTL, and R18 to R21 in the plan of the 1.1 GHz grade. Each row gives the failing case as it stood in the plan or
-the RTL, its severity, the fix now in the specification, and the testbench
-run (``+test=NAME``) or flow run that covers it.
+The plan was checked against the requirements before design work, by
+working concrete cases through it. A second reading of the plan added R12 to
+R15; R16 and R17 were found in the release 1.1 RTL, R18 to R21 in the plan of
+the 1.1 GHz grade, and P1 and P2 in the plan of the grade's power recovery.
+Each row gives the failing case as it stood in the plan or the RTL, its
+severity, the fix now in the specification, and the testbench run
+(``+test=NAME``) or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -224,3 +225,35 @@ run (``+test=NAME``) or flow run that covers it.
        the 1.0 GHz table.
      - ``make grade-lef-compare``: outline, pins and supply pins of the
        grade's LEF against the 1.0 GHz LEF
+   * - P1
+     - high
+     - March C- runs on all 20 macros at once, so with each macro's clock
+       gated by its request every gate is open in every BIST cycle, and the
+       grade's macros draw their full clock power in BIST (147.5 mW with the
+       adders in release 1.3). All 20 gates open in the same cycle at BIST
+       start. The workload goal of 149.0 mW can show neither.
+     - The 149.0 mW budget is the functional workload's, the top's thermal
+       figure, as the goal measures it. BIST stays as released, so the grade
+       keeps the released function and BIST_CYCLES. Its power is measured
+       on the BIST run of the final netlist, with the 1.0 GHz block's, and
+       given in the integration notes as the block's peak with the step at
+       BIST start; March C- in two groups of ten (about 5,100 cycles, within
+       8,000) is named there as the option for a top whose peak budget
+       needs it.
+     - ``make power-grade`` and ``power-eco`` (``bist-power``: the bench's
+       ``bist`` run on each final netlist, with sign-off's corner,
+       parasitics, port loads and macro adders), in the release run
+   * - P2
+     - medium
+     - A gate whose enable is stuck at 1, or whose test enable is tied high
+       after scan insertion, passes the locked testbench, BIST, equivalence
+       and the power goal: the memory model does nothing on an edge without
+       a request, and about 17 of 20 gates could stay open under 149.0 mW.
+     - A project check counts the rising edges at each macro's clock pin in
+       the workload and BIST runs and compares them, cycle by cycle, with
+       the cycles in which that macro's request is high, failing on any
+       difference.
+     - ``make gate-check`` on the grade's RTL (CI) and on its final netlist
+       (own checks); ``make gate-check-bad`` ties u_enc.u_pool_mem0's enable
+       high in a copy of the final netlist and passes only if the check
+       fails on that macro alone

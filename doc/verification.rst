@@ -629,16 +629,18 @@ Speed grade
 -----------
 
 The 1.1 GHz grade runs the locked testbench unchanged at 0.909 ns: its
-design description, made by ``make grade-src`` from the patched copy's,
-carries the grade's clocks, and ``make ci-1100-function`` runs sign-off's
+design description, made by ``make grade-src`` from the grade's source (the
+patched copy with ``grade/macro_clock_gate.patch``), carries the grade's
+clocks, and ``make ci-1100-function`` runs sign-off's
 lock, design and bench checks on it in CI (nine runs, 32.162 cycles a
 point and 2,566 BIST cycles, as at 1.0 GHz; the simulator applies 0.91 ns).
 ``make grade-own-checks`` runs on the grade's layout what ``make
 own-checks`` runs on the ECO's: the scan shift simulation and chain check,
 the BIST acceptance run on the grade's final netlist with ``clk`` at
 0.909 ns (``BIST_PERIOD``; the bench's clock period is a plusarg, 1 ns by
-default), the extended four-state check and the BIST start case on the
-patched copy, the SLVT, utilization and pin checks on the final DEF, and
+default), the extended four-state check, the BIST start case and the BIST
+acceptance run on the grade's source, the gate check (section Macro clock
+gates), the SLVT, utilization and pin checks on the final DEF, and
 the floorplan check with the spare plan on the grade's placed DEF. The port
 registers' spread around the mean clock arrival is sign-off's ``clocks``
 check, and latency and skew, for which the specification gives no limit,
@@ -661,3 +663,68 @@ sequential libraries that it reads are copies without the clock gates'
 conditions on their clock arcs, as sign-off reads them; the copy fails
 unless it takes out exactly ten lines from each library, which it did when
 its first pattern took forty.
+
+Macro clock gates
+-----------------
+
+Each macro of the grade is clocked through its own gate, which opens only
+in a cycle with a request. The memory model does nothing on an edge without
+a request, so neither the testbench nor equivalence can see a gate that is
+left open. ``make gate-check`` binds a monitor (``tb/vox_gate_monitor.sv``)
+to both macro models and runs the locked testbench's ``workload`` and
+``bist`` runs. From the first rising edge of ``clk`` after reset, the
+monitor counts each clean rising edge at the macro's clock pin, the cycles
+in which its ``ce_in`` is high at the rising edge of ``clk``, the edges in a
+cycle without a request, the requests without an edge, and any edge to or
+from X or Z. ``scripts/gate_check.py`` passes only if all 20 macros report
+in both runs, every edge falls in a request cycle and every request has its
+edge, and both runs end with BENCH PASS.
+
+It runs on the grade's RTL in CI and on the final netlist in ``make
+grade-own-checks``. On the RTL and the final netlist it counts the same
+edges (457,525 cycles of the workload run, 472,151 of the BIST run). It was
+seen to fail on the release 1.3 netlist, which has no gates (every macro,
+every cycle), on an RTL copy with one enable tied to X (915,050 edges from
+X), on a time-out, on a missing bench, and on logs with a macro missing,
+repeated or added, an unreadable line and no BENCH PASS. ``make
+gate-check-bad`` ties the enable of ``u_enc.u_pool_mem0``'s gate high in a
+copy of the final netlist (or, on the RTL, the gate of the 128x64 wrapper,
+which serves ``u_bin.u_beam_mem`` alone) and passes only if the check then
+fails on that macro alone; on the final netlist the check counts 457,525
+edges for 25,208 requests there.
+
+A netlist run starts from X, and the scan chains run through registers
+without reset, so ``scan_out`` stays unknown and the bench would report it
+in every cycle. The monitor's file ties ``vox_tb.scan_out`` low in netlist
+runs (``+gate_tie_scan_out``); the scan shift simulation covers the chains.
+The check does not see a gate whose test enable is tied low, since
+``scan_en`` is 0 in both runs, and it counts edges without delays.
+
+Power by group and in BIST
+--------------------------
+
+``make power-groups`` splits a sign-off run's workload power into each
+macro (its Liberty power and the adder of the ``[power]`` table), the clock
+network, registers, combinational cells and standard-cell leakage, with
+each macro's request rate (the duty of its ``ce_in`` in the workload
+activity). Instances are sorted by the clock and register lists of
+sign-off's own power session, and the groups must add up to every group
+figure of the sign-off report within 0.01 mW. It was seen to fail on a
+table with one macro removed, on activity without one macro's ``ce_in``,
+and on the 1.0 GHz adders given for the grade.
+
+``make bist-power`` runs the locked testbench's ``bist`` run on a final
+netlist and dumps its activity (``tb/vox_activity_dump.sv``) from the rise
+of ``bist_start`` to the rise of ``bist_done``, and, in a second run of the
+same seed, over the 200 cycles before the start. ``flow/activity_power.tcl``
+computes the power of each window in OpenSTA with sign-off's libraries, its
+typical corner, its parasitics and port loads, and the macro adders, and
+fails unless every pin has an activity. The same session fed with
+sign-off's own workload activity must give sign-off's ``power_mw`` within
+0.5%; it gave it to within 0.001% on both netlists of release 1.3. It was
+seen to fail on a dump without its window, on an idle window placed after
+the start, on a missing simulation log, and on a netlist that is not the
+one of the sign-off folder. The netlist runs start from X, as for the gate
+check, and let through the bench's reports of an unknown ``scan_out``
+alone; the dump module checks that ``bist_fail`` is 0 at ``bist_done``.
+
