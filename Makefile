@@ -186,7 +186,7 @@ sim:
 SIGNOFF ?= signoff
 CI_DIR := build/ci
 CI_STEPS := ci-model ci-function xcheck ci-eco-function eco-xcheck eco-bist-start eco-bist-start-prior place lec ci-early check-floorplan check-utilization check-pins check-slvt scan check-scan \
-    ci-1100-function ci-1100-early grade-lec grade-xcheck grade-bist-start gate-check gate-check-bad
+    ci-1100-function ci-1100-early ci-1100-lec grade-xcheck grade-bist-start gate-check gate-check-bad
 ci-model:
 	$(PYTHON) -m unittest discover -s model
 ci-function:
@@ -367,6 +367,7 @@ signoff:
 	$(MAKE) --no-print-directory grade-gds || exit 1; \
 	$(MAKE) --no-print-directory -k -j 2 --output-sync=target signoff-1100-run grade-own-checks || failed=1; \
 	$(MAKE) --no-print-directory power-grade || failed=1; \
+	$(MAKE) --no-print-directory macro-gates || failed=1; \
 	$(MAKE) --no-print-directory grade-views || failed=1; \
 	$(MAKE) --no-print-directory gap-base gap-grade-first gap-grade-final || failed=1; \
 	test $$failed -eq 0
@@ -564,10 +565,13 @@ ci-1100-early:
 	$(MAKE) --no-print-directory grade-place GRADE_PIN_DEF=$(PLACE_DIR)/vox.def
 	$(SIGNOFF) run signoff/vox_1100.toml --early $(GRADE_FLOW)/place/vox.def --out $(CI_DIR)/early-1100
 
-# Equivalence of the grade's placed netlist with the grade's source
-.PHONY: grade-lec
+# Equivalence of the grade's placed netlist with the grade's source; CI
+# places the grade with the base's placed pins, as in ci-1100-early
+.PHONY: grade-lec ci-1100-lec
 grade-lec: $(GRADE_SRC)/design.json
 	$(GRADE_MAKE) lec LEC_DIR=$(GRADE_DIR)/lec
+ci-1100-lec:
+	$(MAKE) --no-print-directory grade-lec GRADE_PIN_DEF=$(PLACE_DIR)/vox.def
 
 # The four-state check and the BIST start case on the grade's source
 .PHONY: grade-xcheck grade-bist-start
@@ -653,6 +657,20 @@ gap-grade-first:
 gap-grade-final:
 	$(MAKE) --no-print-directory -j 6 gap GAP_DIR=$(GRADE_DIR)/gap/final GAP_DEF=$(GRADE_FINAL)/vox.def \
 	    GAP_SPEF_DIR=build/signoff/vox-1100/parasitics GAP_TITLE="The grade's routed layout"
+
+# Each macro's clock gate on the grade's routed layout at SS, with its
+# sign-off's parasitics: distance from the macro's pin, clock advance and
+# enable slack
+.PHONY: macro-gates
+GATES_DIR ?= $(GRADE_DIR)/gates
+GATES_SPEF ?= build/signoff/vox-1100/parasitics/SS.spef
+GATES_DEF ?= $(GRADE_FINAL)/vox.def
+macro-gates: $(GAP_SEQ_LIBS)
+	@mkdir -p $(GATES_DIR)
+	@rm -f $(GATES_DIR)/gates.tsv
+	env VOX_GRADE=$(GRADE) GATES_SEQ_DIR=$(GAP_SEQ_DIR) GATES_DEF=$(GATES_DEF) GATES_SPEF=$(GATES_SPEF) GATES_OUT=$(GATES_DIR)/gates.tsv \
+	    $(OPENROAD) -no_splash -threads 2 -exit flow/macro_gates.tcl > $(GATES_DIR)/macro_gates.log 2>&1 || { tail -5 $(GATES_DIR)/macro_gates.log; exit 1; }
+	@column -t -s '	' $(GATES_DIR)/gates.tsv
 
 # The grade's hand-off views, written and read back as the 1.0 GHz block's,
 # and its LEF against the 1.0 GHz LEF: outline, pins and supply pins equal

@@ -636,7 +636,9 @@ most 25% of cells, 52% starting utilization, 16 scan chains within 2%, March
 C- on all 20 macros within 8,000 cycles with the stuck-bit acceptance on the
 RTL and the final netlist, at most 47.6 cycles a point, the 1.0 GHz outline
 (74,326 um2 at most), signals on M1 to M7 and supplies on M8 and M9, and the
-spare plan of section Spare cells.
+spare plan of section Spare cells. From release 1.4 the grade's power on the
+workload run is at most 149.0 mW, the 1.0 GHz block's figure, at which the
+top budgets the block (section Power of the grade).
 
 The gap
 ~~~~~~~
@@ -712,3 +714,95 @@ against 70,185. Port registers stay within 21.2 ps of the mean, the clock
 latency is 299 ps at SS with 40 ps of skew, SLVT is 19.84% of cells, and
 the static IR drop with the grade's macro loads is 2.39% on VDD and 1.88% on
 VSS. No class needed an ECO, and none is open.
+
+Power of the grade
+~~~~~~~~~~~~~~~~~~
+
+Release 1.3's grade drew 164.6 mW on the workload run against the
+1.0 GHz block's 149.0 mW. The run record of the grade's power
+(``runs/grade-1100-power.rst``) splits that figure by group, from the
+release 1.3 sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - mW
+     - Note
+   * - 20 macros, Liberty
+     - 61.7
+     - about 2.96 mW of clock-pin energy each, whatever the request
+   * - 20 macros, IR-analysis adders
+     - 85.8
+     - 4.4 and 2.2 mW a macro, fixed by the grade's limits
+   * - clock network
+     - 9.6
+     - 3,822 cells, 1,964 of them clock gates
+   * - registers
+     - 3.6
+     -
+   * - combinational cells
+     - 3.5
+     -
+   * - standard-cell leakage
+     - 0.3
+     -
+
+The macros' Liberty charges the clock pin on every edge, so each macro costs
+the same accessed or not, while the workload requests a macro in few
+cycles: the weight memory in 44.1% of cycles, each pool memory in 5.5%,
+the azimuth and beam tables in 3.0%, the sum memories in 2.0 to 2.3%, the
+ring memories in 0.5 to 0.7% and the centre memory in 0.06%. Together the
+20 macros see 0.844 of one macro's requests a cycle. The adders are the
+load that the specification gives every macro for the IR analysis, and no
+design change moves them; clock network, registers and logic together are
+16.7 mW. The plan is therefore to gate each macro's clock by its own
+request.
+
+#. One clock gate per macro in its SRAM wrapper (``vox_clock_gate``, the
+   kit's integrated clock gate), driving only the macro's clock pin. Its
+   enable is the macro's chip enable after the BIST mux, and ``scan_en`` is
+   its test enable, so every macro is clocked in scan shift. The read data
+   register and the BIST compare stay on the free clock. Expected: the
+   macros' Liberty power falls from 61.7 mW to about 5.1 mW (0.844 of one
+   macro's clock energy plus the macros' leakage), so the grade draws about
+   108 mW. Measured: 5.1 mW, 108.4 mW in all.
+#. The enable's budget. The gate latches its enable before the rising edge
+   at its own clock pin, which leads the macro's pin by the gate's delay, so
+   the request path loses that delay and the gate's setup against the
+   macro's own input setup. The chip enables come from registers, through
+   the BIST mux, and had over 100 ps of slack into the macros at release 1.3,
+   so no path was changed. Measured at SS on the routed grade, the 20
+   enables keep +265 to +553 ps.
+#. The gate sits at its macro's clock pin, inside the macro's early branch.
+   The flow holds each gate beside its macro's clock pin through global
+   placement and takes it off the tree builder's sinks in place of the
+   macro's pin; the macro's buffer, fed from a tap of the tree, then drives
+   the gate. The RTL's gate (ICGx1) took 190 ps and a 390 ps slew into the
+   macro's 25 fF clock pin, which made every macro late; the flow uses the
+   kit's strongest gate (ICGx8DC, 26 ps and 30 ps) and keeps repair off it.
+   With the gates at most 3.7 um from their pins, the macros stay 27 to
+   110 ps ahead of the registers at SS, macro inputs keep at least 28 ps of
+   hold at FF, and no hold buffer sits on a macro input.
+#. The grade's hold buffers. In release 1.3, 418 of its 1,237 hold buffers
+   sat on scan links, against 89 at 1.0 GHz. The links join neighbours on
+   one leaf of the tree, and many have between 10 and 13 ps of hold slack
+   at FF (387 were under 13 ps at the 1.3 grade's tree stage, against 68
+   under 10 ps in the 1.0 GHz base's), so the grade's hold margin of 13 ps,
+   kept for routing's effect on other paths, padded them. The scan links now get their own margin of 10 ps:
+   hold repair runs to 10 ps on every end and then to 13 ps with the links
+   left out. The grade then has 927 hold buffers, 141 on scan links.
+#. The 20 gates add loads to the ``scan_en`` tree out to every macro. The
+   flow times ``scan_en`` at the functional period, where it missed setup
+   by up to 28 ps into the clock gates after the tree; sign-off holds it at
+   0 in ``func`` and ``bist`` and times it in ``shift`` with its 4.0 ns
+   budget, so the grade's flow leaves its setup to that mode.
+
+Everything else of the 1.3 grade is kept: synthesis at 0.909 ns, the
+repair margin of 20 ps, the SLVT tree and its clusters, the floorplan and
+the 1.2 pins at their exact positions. The power goal leaves the grade's
+timing margins as they were; the clock network, at 10 mW, was not worth a
+change of tree for a goal that is met by 40 mW. The result, from the
+release run, is given in the README beside the 1.3 figures and in the run
+record of the grade's power.
+
