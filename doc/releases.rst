@@ -48,13 +48,32 @@ Builds
        each read back once. ``VIEWS_BUILD=build/flow`` takes the base's.
    * - ``make grade-src``, ``grade-place``, ``grade-gds`` (any stage as
        ``grade-STAGE``)
-     - the 1.1 GHz grade: the patched copy's design description with the
-       grade's clocks, and its synthesis and layout at 0.909 ns in
-       ``build/vox-1100/`` with the base's pins
+     - the 1.1 GHz grade: the grade's source in ``build/vox-1100/src/``
+       (the ECO's patched copy with ``grade/*.patch`` applied in name
+       order, and a design description with the grade's clocks), and its
+       synthesis and layout at 0.909 ns in ``build/vox-1100/`` with the
+       base's pins
+   * - ``make grade-lec``, ``grade-xcheck``, ``grade-bist-start``
+     - equivalence of the grade's placed netlist with its source, and the
+       four-state check and the BIST start case on that source
    * - ``make signoff-1100``, ``grade-own-checks``, ``grade-views``
      - the grade's sign-off, its own checks (as ``own-checks``, with the
-       BIST acceptance run at 0.909 ns and the floorplan check), and its
-       views with the comparison of its LEF against the 1.0 GHz LEF
+       BIST acceptance run on its source and its final netlist at
+       0.909 ns, the gate check on both and its failing case, and the
+       floorplan check), and its views with the comparison of its LEF
+       against the 1.0 GHz LEF
+   * - ``make gate-check``, with ``GATE_NETLIST=build/vox-1100/flow/final/vox.v``;
+       ``make gate-check-bad``
+     - each macro's clock edges against its request cycles in the bench's
+       workload and BIST runs, on the grade's RTL or a netlist; the same
+       with one gate's enable tied high, which must fail on that macro
+   * - ``make power-groups``, ``bist-power``, ``power-eco``, ``power-grade``
+     - a sign-off run's workload power by group with each macro's request
+       rate, and the BIST run's power of a final netlist with the step at
+       BIST start, for the ECO and for the grade (``build/power/``)
+   * - ``make macro-gates``
+     - each macro's clock gate on the grade's routed layout at SS: distance
+       from the macro's clock pin, clock advance and enable slack
    * - ``make gap-base``, ``gap-grade-first``, ``gap-grade-final``
      - tables of the endpoints near failing at the grade's constraints, by
        class: the routed 1.0 GHz base, the grade's synthesis placed with
@@ -62,9 +81,11 @@ Builds
    * - ``make signoff``
      - the base to GDS and its sign-off, then the ECO to GDS and its
        sign-off beside the project's own checks on the ECO's layout
-       (``make own-checks``), then the views. After them come the grade to
-       GDS, its sign-off beside its own checks, its views, and the three
-       tables. Every sign-off runs with ``--record``.
+       (``make own-checks``), the ECO's power by group and BIST power,
+       then the views. After them come the grade to GDS, its sign-off
+       beside its own checks, its power by group and BIST power, the table
+       of its macro clock gates, its views, and the three tables by class.
+       Every sign-off runs with ``--record``.
 
 The test command
 ~~~~~~~~~~~~~~~~
@@ -78,8 +99,10 @@ It then runs the flow through placement with equivalence of the placed
 netlist, early sign-off of the placed layout, the floorplan check with the
 spare plan, the utilization, pin and SLVT checks, and scan stitching with
 its balance check. For the 1.1 GHz grade it runs the lock, design and bench
-checks (the testbench at 0.909 ns) and the grade's placement with its early
-sign-off.
+checks (the testbench at 0.909 ns), the grade's placement with its early
+sign-off and the equivalence of its placed netlist, the four-state check
+and the BIST start case on the grade's source, and the gate check on its
+RTL with its failing case.
 
 Rebuilding release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~
