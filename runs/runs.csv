@@ -20,3 +20,11 @@ grade-1100 try0,27be493,signoff,13.3,0.0,,7.5 FF,0,,11289,59383,grade-1100.rst
 signoff-7 vox,33b536e,signoff,35.8,0.0,,10.1 FF,0,0,10975,59437,signoff-7.rst
 signoff-7 vox-eco,33b536e,signoff,35.4,0.0,,10.1 FF,0,0,10975,59107,signoff-7.rst
 signoff-7 vox-1100,33b536e,signoff,28.3,0.0,,11.7 FF,0,0,11114,59363,signoff-7.rst
+grade-g1 place,uncommitted,place,-109.1,-6865.0,256.7,7.0 FF before tree,,,,,grade-1100-power.rst
+grade-g3 place,uncommitted,place,-36.2,-683.3,244.7,10.0 FF before tree,,,,,grade-1100-power.rst
+grade-g6 cts,uncommitted,cts,-28.0,-2282.2,88.1,3.6 FF,,,,,grade-1100-power.rst
+grade-g7 route,fd64274,route,2.7,0.0,120.2,10.0 FF,0,0,,,grade-1100-power.rst
+grade-g8 signoff slack,fd64274,signoff,16.8,0.0,,9.9 FF,0,,,70442,grade-1100-power.rst
+signoff-8 vox,9240f8f,signoff,35.8,0.0,,10.1 FF,0,0,10975,59437,signoff-8.rst
+signoff-8 vox-eco,9240f8f,signoff,35.4,0.0,,10.1 FF,0,0,10975,59107,signoff-8.rst
+signoff-8 vox-1100,9240f8f,signoff,16.8,0.0,,9.9 FF,0,0,11267,59298,signoff-8.rst

@@ -15,18 +15,18 @@ vox,timed_endpoints,112724
 vox,wire_length_um,950244
 vox-1100,bench_bist_cycles,2566
 vox-1100,bench_cycles_per_point,32.162
-vox-1100,cell_area_um2,11113.6
+vox-1100,cell_area_um2,11266.7
 vox-1100,core_area_um2,71850.8
 vox-1100,die_area_um2,74325.9
 vox-1100,excepted_endpoints,0
 vox-1100,exceptions,3
-vox-1100,hold_slack_ns,0.011676
+vox-1100,hold_slack_ns,0.009863
 vox-1100,period_ns,0.909
-vox-1100,power_mw,164.61
-vox-1100,setup_slack_ns,0.028346
-vox-1100,synth_cells,59363
-vox-1100,timed_endpoints,112724
-vox-1100,wire_length_um,937985
+vox-1100,power_mw,108.441
+vox-1100,setup_slack_ns,0.016812
+vox-1100,synth_cells,59298
+vox-1100,timed_endpoints,112828
+vox-1100,wire_length_um,945553
 vox-eco,bench_bist_cycles,2566
 vox-eco,bench_cycles_per_point,32.162
 vox-eco,cell_area_um2,10975.2
