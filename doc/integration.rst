@@ -16,8 +16,42 @@ signoff``) from a clean checkout of commit 4441657. They hold for release
 1.1 as well, because its ECO keeps the ports, pins, outline, placement and
 clock tree of that layout, as the frozen check of signoff-5 shows. Figures
 that 1.1 changed name signoff-5, its release run from a clean checkout of
-commit 4d8bb7b. Figures of the 1.1 GHz grade name signoff-7, the release run
-of 1.3.
+commit 4d8bb7b. Figures of the 1.1 GHz grade of release 1.3 name signoff-7,
+the release run of 1.3, and those of release 1.4 name signoff-8, its
+release run, which measured the unchanged 1.0 GHz block again.
+
+Speed grade 1.1 GHz with gated macro clocks (release 1.4)
+---------------------------------------------------------
+
+Release 1.4 replaces the grade of release 1.3. Each of its 20 macros is now
+clocked through its own clock gate, which opens only in a cycle in which
+the macro has a request, so the grade draws 108.4 mW on the workload
+run, within the 149.0 mW at which the top budgets the block (1.3:
+164.6 mW). The function, the ports and their timing, BIST and scan are
+those of 1.3. The 1.0 GHz block, base and ECO, is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - What the top changes
+     - For the 1.4 grade
+   * - Power figure
+     - 108.4 mW on the workload run (section Power), and a BIST peak
+       of 161.9 mW.
+   * - Liberty, SDC, netlist, SPEF, GDS
+     - The grade's new views from ``make grade-views``. The clock latency
+       at SS is 325 ps (1.3: 299 ps), so the top balances its tree to
+       that figure. The scan chains hold 860 or 861 flops each in a new
+       order, so the scan patterns are this layout's own.
+   * - What stays
+     - The outline, every pin at its exact position and layer, the supply
+       pins on M8 and M9 and the power hookup, and so the LEF: ``make
+       grade-lef-compare`` finds the grade's LEF equal to the 1.0 GHz LEF
+       (signoff-8). The port budgets and the clocks' periods are those of 1.3.
+
+Scan shift runs every macro clock (the gates' test enable is ``scan_en``),
+and BIST opens all 20 gates, as section Power describes.
 
 Speed grade 1.1 GHz (release 1.3)
 ---------------------------------
@@ -502,37 +536,102 @@ Below the mesh, M5 straps (0.12 um wide, 5.4 um pitch) and M6 straps
 (0.288 um, 10.8 um) feed the rows and the macros' M4 supply pins, and the
 M1 and M2 rails follow the rows. These are internal to the block.
 
-The block draws an estimated 149.5 mW on the workload run, 134.4 mW of it
-in the macros and 8.4 mW in the clock network, which is about 214 mA at the
-typical corner's 0.70 V (signoff-4).
-
-Sign-off's static IR analysis feeds each net at every one of its M9 pin
-shapes as an ideal supply. The top must therefore connect every M9 strap,
-best with its own mesh on the same tracks, and whatever its grid drops up
-to these straps adds to the block's drop. The specification allows 3% per
-rail in all. With that power at the typical corner, the block uses this
-much of it:
+Each configuration's power on the workload run, its static IR drop at
+that power, and what remains of the specification's 3% per rail for the
+top's own grid, since the drops add and the hookup is the same for all
+three. The 1.0 GHz figures are the same in every release run since
+signoff-6 (signoff-4 measured 149.5 mW before the spare cells):
 
 .. list-table::
    :header-rows: 1
 
-   * - Rail
-     - Block's worst drop
-     - Specification's limit
-     - Left for the top
+   * - Configuration
+     - Workload power
+     - VDD drop
+     - VSS drop
+     - Left for the top, VDD / VSS
      - Run
-   * - VDD
+   * - ``vox``, 1.0 GHz base
+     - 149.0 mW
      - 2.18% (15.3 mV)
-     - 3% (21.0 mV)
-     - 0.82% (5.7 mV)
-     - signoff-4
-   * - VSS
      - 1.71% (12.0 mV)
-     - 3% (21.0 mV)
-     - 1.29% (9.0 mV)
-     - signoff-4
+     - 0.82% / 1.29%
+     - signoff-8
+   * - ``vox-eco``, 1.0 GHz ECO (the 1.0 GHz release)
+     - 149.0 mW
+     - 2.18% (15.3 mV)
+     - 1.71% (12.0 mV)
+     - 0.82% / 1.29%
+     - signoff-8
+   * - ``vox-1100``, 1.1 GHz grade, release 1.4
+     - 108.4 mW
+     - 1.37% (9.6 mV)
+     - 1.34% (9.4 mV)
+     - 1.63% / 1.66%
+     - signoff-8
+   * - ``vox-1100``, 1.1 GHz grade, release 1.3
+     - 164.6 mW
+     - 2.39% (16.7 mV)
+     - 1.88% (13.1 mV)
+     - 0.61% / 1.12%
+     - signoff-7
 
-The worst point on both rails lies at the beam table macro near the
+The power is an estimate at the typical corner (0.70 V): the macros carry
+their Liberty power and a fixed load of 4 and 2 mW each at 1.0 GHz, 4.4 and
+2.2 mW at 1.1 GHz, which the specification gives for the IR analysis. At
+1.0 GHz the macros take 134.4 mW and the clock network 8.0 mW;
+in the 1.4 grade the macros take 90.9 mW (5.1 mW of it
+their own Liberty power, against 61.7 mW in 1.3) and the clock network
+10.1 mW.
+
+Sign-off's static IR analysis feeds each net at every one of its M9 pin
+shapes as an ideal supply. The top must therefore connect every M9 strap,
+best with its own mesh on the same tracks, and whatever its grid drops up
+to these straps adds to the block's drop.
+
+Peak power in BIST
+~~~~~~~~~~~~~~~~~~
+
+The 149.0 mW budget is the functional workload's, the top's thermal
+figure. BIST is the block's peak: March C- runs on all 20 macros at once,
+so in the grade every macro's clock gate is open in nearly every BIST
+cycle, and all 20 open in the same cycle at BIST start. The BIST run of
+the locked testbench, on each final netlist with sign-off's corner,
+parasitics, port loads and macro loads (``make bist-power``), from the rise
+of ``bist_start`` to ``bist_done`` (2,567 cycles), against the 200 cycles
+before it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Before BIST
+     - During BIST
+     - Step at BIST start
+     - Run
+   * - ``vox-eco``, 1.0 GHz
+     - 143.4 mW
+     - 146.5 mW
+     - +3.0 mW (+4.3 mA at 0.70 V)
+     - signoff-8
+   * - ``vox-1100``, release 1.4
+     - 98.9 mW
+     - 161.9 mW
+     - +62.9 mW (+89.9 mA at 0.70 V)
+     - signoff-8
+
+In the grade the step is almost all the macros' own clock power
+(+57.7 mW), which the gates hold back while the block is idle and
+release together at BIST start; at 1.0 GHz the macros are clocked in every
+cycle, so only the registers and the tree add. The fixed macro loads are
+counted in both windows, as sign-off counts them. A run is about 2.6 us,
+once after reset. A top whose peak budget cannot take the grade's BIST can
+run March C- in two groups of ten macros, one after the other, in about
+5,100 cycles, within the specification's 8,000; each group's macros then
+draw half of the macros' share of the step, about 29 mW. That
+option is not built in this release.
+
+At 1.0 GHz the worst point on both rails lies at the beam table macro near the
 south-west corner (x 25.5 um, y 13.0 um on VDD and y 12.6 um on VSS).
 
 Views

@@ -220,3 +220,36 @@ run records and the comment that heads the generated tables by class. The
   them is the 1.2 base, with the same final DEF.
 - a BIST acceptance bench whose clock period is a plusarg, so that it runs
   at 0.909 ns on the grade's netlist.
+
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 records the release run signoff-8 on commit 9240f8f
+(``runs/signoff-8.rst``): 249 minutes, with at most 24.6 GB of the
+machine's 47 GB in use (47.9% free). The commits after it change only
+documents and run records, so the layouts and their checks are those of
+9240f8f. The 1.0 GHz block, its base and its metal-only ECO, is
+that of 1.2, with the same final DEFs. Against 1.3 it changes:
+
+- the 1.1 GHz grade's source: the ECO's patched copy with
+  ``grade/macro_clock_gate.patch``, which puts one clock gate in each SRAM
+  wrapper, enabled by the macro's chip enable after the BIST mux and by
+  ``scan_en`` in shift. The read data register and the BIST compare stay
+  on the free clock, and the function, BIST and scan are unchanged.
+- the grade's layout: each gate held at its macro's clock pin through
+  placement, in the kit's strongest size, inside the macro's early branch
+  of the clock tree; the scan links' own hold margin of 10 ps; and
+  ``scan_en``'s setup left to shift mode in the grade's flow. The grade
+  draws 108.4 mW on the workload run (1.3: 164.6 mW), within the 149.0 mW
+  goal of its locked limits, with 927 hold buffers (1.3: 1,237). Its pins,
+  outline, LEF and power hookup are unchanged (Integration notes, section
+  Speed grade 1.1 GHz with gated macro clocks).
+- the project's checks: the gate check on the grade's RTL and final
+  netlist, power by group and the BIST run's power of the ECO and of the
+  grade, equivalence of the grade's placed netlist in CI, and a scan check
+  that follows clock inverters (run record of the grade's power,
+  ``runs/grade-1100-power.rst``).
+- the documents: the specification's section Power of the grade, the
+  integration notes' Power section with each configuration's power and IR
+  and the BIST peak, design review rows P1 and P2, and a shorter README
+  whose build table and release history moved here.
