@@ -32,7 +32,8 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Core of 2:1 on whole rows, sized from the cells, the macros and the taps.
+# Core of 2:1 on whole rows, sized from the cells, the macros and the taps,
+# or of the frozen rows and width.
 # The taps depend on how the macros cut the rows, so the first pass counts
 # them and the second sizes the core with that count.
 set site_master [lindex [lmap lib [$db getLibs] { $lib findSite $site }] 0]
@@ -49,6 +50,9 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     }
     set core_height [expr {$rows * $row_height}]
     set core_width [expr {$core_height / $core_aspect}]
+    if {$frozen_core_width > 0} {
+        set core_width $frozen_core_width
+    }
     set core_lx $core_margin
     set core_ly $core_margin
     set core_ux [expr {$core_lx + $core_width}]

@@ -36,7 +36,7 @@ proc find_macro {name} {
 }
 
 proc place_row {row y_edge} {
-    global core_lx core_width edge_channel centre_gap min_channel site_width macro_y_grid
+    global core_lx core_width edge_channel centre_gap min_channel site_width macro_y_grid macro_openings
     set dbu [[ord::get_db_block] getDefUnits]
     set macro_width 0.0
     set channels 0
@@ -48,20 +48,41 @@ proc place_row {row y_edge} {
             set macro_width [expr {$macro_width + double([$master getWidth]) / $dbu}]
         }
     }
+
+    # Each opening's width, the edge channels first and last
     set channel [expr {($core_width - 2 * $edge_channel - $centre_gap - $macro_width) / $channels}]
-    if {$channel < $min_channel} {
-        error [format "macro row: channels of %.1f um, under %.1f" $channel $min_channel]
-    }
-    set x [expr {$core_lx + $edge_channel}]
-    set snap 1
+    set openings [list $edge_channel]
     foreach item $row {
         if {$item eq "channel"} {
-            set x [expr {$x + $channel}]
-            set snap 1
-            continue
+            lappend openings $channel
+        } elseif {$item eq "gap"} {
+            lappend openings $centre_gap
         }
-        if {$item eq "gap"} {
-            set x [expr {$x + $centre_gap}]
+    }
+    lappend openings $edge_channel
+    if {[llength $macro_openings]} {
+        if {[llength $macro_openings] != [llength $openings]} {
+            error "macro row: [llength $macro_openings] openings given for [llength $openings]"
+        }
+        set openings $macro_openings
+    }
+    set total [expr {$macro_width + [tcl::mathop::+ {*}$openings]}]
+    if {abs($total - $core_width) > 0.01} {
+        error [format "macro row: macros and openings take %.3f um of a %.3f um core" $total $core_width]
+    }
+    foreach width [lrange $openings 1 end-1] {
+        if {$width < $min_channel} {
+            error [format "macro row: an opening of %.2f um, under %.2f" $width $min_channel]
+        }
+    }
+
+    set x [expr {$core_lx + [lindex $openings 0]}]
+    set opening 1
+    set snap 1
+    foreach item $row {
+        if {$item in {channel gap}} {
+            set x [expr {$x + [lindex $openings $opening]}]
+            incr opening
             set snap 1
             continue
         }
@@ -86,7 +107,7 @@ proc place_row {row y_edge} {
         $inst setPlacementStatus FIRM
         set x [expr {$x + $width}]
     }
-    return $channel
+    return [lrange $openings 1 end-1]
 }
 
 # Macros placed by an earlier pass are lifted first, so none is in the way
@@ -98,4 +119,4 @@ foreach inst [[ord::get_db_block] getInsts] {
 set core_box [list $core_lx $core_ly $core_ux $core_uy]
 set north_channel [place_row $north_row north]
 set south_channel [place_row $south_row south]
-puts [format "macro channels %.2f um (north), %.2f um (south)" $north_channel $south_channel]
+puts "macro row openings: north $north_channel um, south $south_channel um"

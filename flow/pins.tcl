@@ -52,8 +52,11 @@ proc band_region {band} {
 }
 
 # Every pin at its exact position in an earlier layout's DEF, for a layout
-# that must keep another's pins. The DEF must have this die and every port.
-proc pins_from_def {path} {
+# that must keep another's pins. The DEF must have every port, and this die
+# or one of the same height. On a narrower or wider die the east pins keep
+# their heights on the east edge, and the north and south pins move by
+# shift um as one group.
+proc pins_from_def {path {shift 0}} {
     set block [ord::get_db_block]
     set tech [[ord::get_db] getTech]
     set dbu [$block getDefUnits]
@@ -65,8 +68,16 @@ proc pins_from_def {path} {
     }
     set die [$block getDieArea]
     if {![regexp {DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;} $text -> dx0 dy0 dx1 dy1]
-        || [list $dx0 $dy0 $dx1 $dy1] ne [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]} {
-        error "pins_from_def: the die of $path differs from this one"
+        || [list $dx0 $dy0 $dy1] ne [list [$die xMin] [$die yMin] [$die yMax]]} {
+        error "pins_from_def: the die of $path differs from this one in its origin or height"
+    }
+    set east_shift [expr {[$die xMax] - $dx1}]
+    set group_shift [expr {round($shift * $dbu)}]
+    if {$east_shift != 0 && $group_shift == 0} {
+        error "pins_from_def: the die of $path differs from this one in width, and no north and south shift is given"
+    }
+    if {$group_shift % 192 != 0} {
+        error "pins_from_def: a north and south shift of $shift um is off the 0.192 um grid"
     }
     if {![regexp {\nPINS (\d+) ;(.*?)\nEND PINS} $text -> count section]} {
         error "pins_from_def: $path has no PINS section"
@@ -92,6 +103,11 @@ proc pins_from_def {path} {
         if {$orient ne "N"} {
             error "pins_from_def: pin $name has orientation $orient"
         }
+        if {$x > $dx1 - 100} {
+            incr x $east_shift
+        } elseif {$y < 100 || $y > $dy1 - 100} {
+            incr x $group_shift
+        }
         set layer [$tech findLayer $layer_name]
         if {$layer eq "NULL"} {
             error "pins_from_def: pin $name is on an unknown layer $layer_name"
@@ -108,11 +124,11 @@ proc pins_from_def {path} {
     if {$placed + $supplies != $count || $placed != $ports} {
         error "pins_from_def: $placed signal and $supplies supply pins read of $count in $path, for $ports ports"
     }
-    puts "pins_from_def: $placed pins at their positions in $path"
+    puts "pins_from_def: $placed pins from $path, north and south moved by $shift um, east by [expr {double($east_shift) / $dbu}] um"
 }
 
 if {[info exists ::env(PIN_DEF)] && $::env(PIN_DEF) ne ""} {
-    pins_from_def $::env(PIN_DEF)
+    pins_from_def $::env(PIN_DEF) $pin_shift_north_south
     return
 }
 

@@ -24,12 +24,18 @@ set core_utilization 52.0
 # netlist
 set frozen_rows 702
 set core_aspect 0.5
+# Core width in um; 0 gives the core of core_aspect
+set frozen_core_width 0
 set core_margin 2.16
 set macro_halo 2.0
 set macro_y_grid 0.048
 set edge_channel 15.0
 set centre_gap 40.0
 set min_channel 15.0
+# Width in um of each opening of a macro row, west to east (edge channel,
+# channels and gap as the row meets them, edge channel); empty gives equal
+# channels between edge_channel and centre_gap
+set macro_openings {}
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
@@ -45,6 +51,10 @@ set point_pin_band {west 86.2 107.6}
 set scatter_pin_band {east 86.2 107.6}
 set axi_pin_band {north 171.7 211.6}
 set system_pin_band {south 171.7 211.6}
+# The north and south pins move as one group by this much in um from their
+# place in PIN_DEF, with the centre gap; a multiple of 0.192 um keeps them on
+# the M5 and M7 tracks
+set pin_shift_north_south 0
 
 # Scan
 set scan_enable_port scan_en

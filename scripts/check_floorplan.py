@@ -63,16 +63,21 @@ def read_text(path):
         raise Unreadable(f"{path}: {error.strerror}")
 
 
-def read_settings(path):
-    """The scalar and list values of 'set NAME VALUE' lines."""
+def read_settings(paths):
+    """The scalar and list values of 'set NAME VALUE' lines, a later file's
+    over an earlier one's."""
+    if isinstance(paths, str):
+        paths = [paths]
     settings = {}
-    for line in read_text(path).splitlines():
-        match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
-        if match:
-            value = match.group(2)
-            if value.startswith("{") and value.endswith("}"):
-                value = value[1:-1].split()
-            settings[match.group(1)] = value
+    for path in paths:
+        for line in read_text(path).splitlines():
+            match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
+            if match:
+                value = match.group(2)
+                if value.startswith("{") and value.endswith("}"):
+                    value = value[1:-1].split()
+                settings[match.group(1)] = value
+    path = " and ".join(paths)
     for name in ("core_utilization", "core_margin", "macro_halo", "min_channel",
                  "signal_layers", "clock_layers", "pin_layers_west_east",
                  "pin_layers_north_south", "cell_lefs", "macro_lefs"):
@@ -252,10 +257,22 @@ def check(design, settings, sizes, failures, notes):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     notes.append(f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, die {die_ux:.2f} x {die_uy:.2f} um")
 
+    # Outline: the frozen rows, and the frozen width or else 2:1
     width = core[2] - core[0]
     height = core[3] - core[1]
-    if abs(width / height - 2.0) > 0.01:
+    frozen_width = float(settings.get("frozen_core_width", 0))
+    if frozen_width > 0:
+        if abs(width - frozen_width) > 0.01:
+            failures.append(f"core {width:.2f} um wide, not the level's {frozen_width:.2f} um")
+    elif abs(width / height - 2.0) > 0.01:
         failures.append(f"core aspect {width / height:.3f}, not 2:1 with the long side east-west")
+    rows = int(settings.get("frozen_rows", 0))
+    tap = settings.get("tap_cell")
+    if rows > 0:
+        if tap not in sizes:
+            raise Unreadable(f"settings: no LEF size for the tap cell {tap}, which gives the row height")
+        if abs(height - rows * sizes[tap][1]) > 0.01:
+            failures.append(f"core {height:.2f} um high, not the level's {rows} rows ({rows * sizes[tap][1]:.2f} um)")
 
     # Utilization: cells, taps and macros over the core
     used = 0.0
@@ -692,7 +709,7 @@ def nearest_edge(x, y, die):
 def main():
     parser = argparse.ArgumentParser(description=__doc__, epilog="Exit 1 on a failed check, 2 on an input that can't be read.")
     parser.add_argument("--def", dest="def_file", required=True, help="placed layout")
-    parser.add_argument("--settings", required=True, help="the layout settings (Tcl)")
+    parser.add_argument("--settings", required=True, nargs="+", help="the layout settings (Tcl), a level's own after the common ones")
     parser.add_argument("--spares-used-ok", action="store_true",
                         help="leave out the rule that every spare gate and flop is still tied off (gate inputs "
                              "and flop D on the cluster's tie net, gate outputs open), for a layout in which an "

@@ -19,7 +19,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__, epilog="Exit 1 on a failed check, 2 on an input that can't be read.")
     parser.add_argument("part", choices=sorted(PARTS))
     parser.add_argument("--def", dest="def_file", required=True, help="placed layout")
-    parser.add_argument("--settings", required=True, help="the layout settings (Tcl)")
+    parser.add_argument("--settings", required=True, nargs="+", help="the layout settings (Tcl), a level's own after the common ones")
     parser.add_argument("--without-fill", action="store_true",
                         help="leave filler cells out, for a routed and filled layout")
     args = parser.parse_args()
