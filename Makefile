@@ -51,10 +51,19 @@ $(FLOW_BUILD)/grade: FORCE
 	@mkdir -p $(@D)
 	@echo "$(VOX_GRADE)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+# A layout of another level's netlist (SYNTH_FROM, a synthesis folder) takes
+# a copy of it in place of its own synthesis.
+SYNTH_FROM ?=
+ifeq ($(SYNTH_FROM),)
 $(SYNTH_DIR)/inputs.sha256: $(FLOW_BUILD)/grade $(RTL) constraints/vox_func.sdc constraints/vox_grades.sdc constraints/vox_clocks.sdc constraints/vox_ports.sdc tools/synth.tcl tools/tools.mk FORCE
 	$(stamp)
 $(SYNTH_DIR)/vox_synth.v: $(SYNTH_DIR)/inputs.sha256
 	$(call run_stage,synth,$(SYNTH_RUN) $(SYNTH_DIR) constraints/vox_func.sdc $(RTL))
+else
+$(SYNTH_DIR)/vox_synth.v: $(SYNTH_FROM)/vox_synth.v FORCE
+	@mkdir -p $(@D)
+	@for file in vox_synth.v units.rpt; do cmp -s $(SYNTH_FROM)/$$file $(@D)/$$file || cp $(SYNTH_FROM)/$$file $(@D)/$$file; done
+endif
 synth: $(SYNTH_DIR)/vox_synth.v
 	@cat $(SYNTH_DIR)/units.rpt
 
@@ -146,9 +155,11 @@ $(PICTURES)_routed.png: $(FINAL_DIR)/vox.def flow/picture_routed.tcl
 $(PICTURES)_congestion.png: $(ROUTE_DIR)/vox.def flow/picture_routed.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE=congestion $(OPENROAD) -gui -exit flow/picture_routed.tcl > $(ROUTE_DIR)/picture.log 2>&1 || { tail -20 $(ROUTE_DIR)/picture.log; exit 1; }
 
-# The placed design and the flow's settings against the floorplan targets
+# The placed design and the flow's settings against the floorplan targets,
+# each level's outline, utilization and pin bands from its own settings
+CHECK_SETTINGS ?= flow/settings.tcl $(GRADE_SETTINGS)
 check-floorplan: $(PLACE_DIR)/vox.def
-	$(PYTHON) scripts/check_floorplan.py --def $(PLACE_DIR)/vox.def --settings flow/settings.tcl
+	$(PYTHON) scripts/check_floorplan.py --def $(PLACE_DIR)/vox.def --settings $(CHECK_SETTINGS)
 
 # Equivalence of the placed netlist with the RTL, with scan_en held low and
 # the scan outputs left out. Anything short of a proof fails.
@@ -194,7 +205,9 @@ sim:
 SIGNOFF ?= signoff
 CI_DIR := build/ci
 CI_STEPS := ci-model ci-function xcheck bist-start bist-mutants eco place lec ci-early check-floorplan check-utilization check-pins check-slvt \
-    scan check-scan ci-1100-function ci-1100-early ci-1100-lec gate-check gate-check-bad gate-check-bad-test
+    scan check-scan ci-1100-function ci-1100-early ci-1100-lec gate-check gate-check-bad gate-check-bad-test \
+    compact-place compact-check-floorplan compact-check-utilization compact-check-pins check-floorplan-wrong-level \
+    lef-compare-variant lef-compare-bad-west lef-compare-bad-grid
 ci-model:
 	$(PYTHON) -m unittest discover -s model
 ci-function:
@@ -222,11 +235,27 @@ check-slvt:
 	$(PYTHON) scripts/check_slvt.py $(SLVT_NETLIST)
 UTILIZATION_FLAGS ?=
 check-utilization:
-	$(PYTHON) scripts/check_floorplan_part.py utilization --def $(UTILIZATION_DEF) --settings flow/settings.tcl $(UTILIZATION_FLAGS)
+	$(PYTHON) scripts/check_floorplan_part.py utilization --def $(UTILIZATION_DEF) --settings $(CHECK_SETTINGS) $(UTILIZATION_FLAGS)
 check-pins:
-	$(PYTHON) scripts/check_floorplan_part.py pins --def $(PINS_DEF) --settings flow/settings.tcl
+	$(PYTHON) scripts/check_floorplan_part.py pins --def $(PINS_DEF) --settings $(CHECK_SETTINGS)
 check-scan:
 	$(PYTHON) scripts/check_scan.py $(SCAN_DEF)
+
+# Each level's floorplan check fails on the other's placed layout: the
+# derivative's outline and utilization against the 1.0 GHz block's figures,
+# and the reverse
+.PHONY: check-floorplan-wrong-level
+check-floorplan-wrong-level: $(PLACE_DIR)/vox.def
+	@mkdir -p $(CI_DIR)
+	@test -f $(COMPACT_FLOW)/place/vox.def || { echo "check-floorplan-wrong-level: no placed derivative $(COMPACT_FLOW)/place/vox.def"; exit 1; }
+	@for case in "$(COMPACT_FLOW)/place/vox.def:flow/settings.tcl:core aspect 1.595, not 2:1" \
+	    "$(PLACE_DIR)/vox.def:flow/settings.tcl $(COMPACT_SETTINGS):core 379.08 um wide, not the level's 302.28 um"; do \
+	    def=$${case%%:*}; rest=$${case#*:}; settings=$${rest%%:*}; expected=$${rest#*:}; \
+	    $(PYTHON) scripts/check_floorplan.py --def $$def --settings $$settings > $(CI_DIR)/wrong_level.log 2>&1; status=$$?; \
+	    if [ $$status -ne 1 ] || ! grep -qF "$$expected" $(CI_DIR)/wrong_level.log; then \
+	        cat $(CI_DIR)/wrong_level.log; echo "check-floorplan-wrong-level: $$def with $$settings did not fail on '$$expected'"; exit 1; fi; \
+	    echo "$$def with $$settings fails as it must:"; grep '^FAIL.*\(core\|utilization\)' $(CI_DIR)/wrong_level.log | head -4; \
+	done
 
 # Four-state reset check of the RTL: from an all-X start, no control output
 # is unknown once both resets have been held for their minimum length
@@ -386,24 +415,51 @@ grade-lec: $(GRADE_DESIGN)
 	$(GRADE_MAKE) lec LEC_DIR=$(GRADE_DIR)/lec
 ci-1100-lec: grade-lec
 
-# Whole sign-off of release 2.0: both grades to GDS, one after the other at
-# the flow's thread count; the 1.0 GHz sign-off beside the project's own
-# checks of both layouts; the 1.1 GHz sign-off beside the 1.0 GHz block's
-# power tables, BIST power and BIST-activity IR, gate table and views; then
-# the grade's. Last come the tables by class of both routed layouts. The two
-# sign-offs never run side by side, since two together took 42 GB of the
-# machine's 47. Each records its main figures in runs/signoff.csv, to be
-# committed with it. The runs have no prerequisites of their own, so that
-# only one make at a time looks at the stages' input hashes.
-.PHONY: signoff signoff-base signoff-base-run own-checks own-checks-base own-checks-grade after-base after-grade tables
+# Compact derivative (vox-compact): the 1.0 GHz block's synthesized scan
+# netlist laid out in its own outline, with its settings over the common ones
+# and the pins of release 1.4 moved with the centre gap. 'make compact-STAGE'
+# runs a stage of the flow (compact-place, compact-gds, ...) for it.
+.PHONY: compact signoff-compact signoff-compact-run ci-compact-early
+COMPACT_DIR := build/vox-compact
+COMPACT_FLOW := $(COMPACT_DIR)/flow
+COMPACT_FINAL := $(COMPACT_FLOW)/final
+COMPACT_SETTINGS ?= flow/compact.tcl
+COMPACT_PICTURES ?= doc/vox_compact
+COMPACT_VARS = FLOW_BUILD=$(COMPACT_FLOW) VOX_GRADE= GRADE_SETTINGS=$(COMPACT_SETTINGS) PICTURES=$(COMPACT_PICTURES) SYNTH_FROM=$(SYNTH_DIR)
+COMPACT_MAKE = $(MAKE) --no-print-directory $(COMPACT_VARS)
+compact-%: $(SYNTH_DIR)/vox_synth.v FORCE
+	$(COMPACT_MAKE) $*
+compact: compact-gds
+
+signoff-compact: compact-gds
+	$(MAKE) --no-print-directory signoff-compact-run
+signoff-compact-run:
+	$(SIGNOFF) run signoff/vox_compact.toml $(SIGNOFF_FLAGS) --out build/signoff/vox-compact
+ci-compact-early: compact-place
+	$(SIGNOFF) run signoff/vox_compact.toml --early $(COMPACT_FLOW)/place/vox.def --out $(CI_DIR)/early-compact
+
+# Whole sign-off of release 2.1: the three levels to GDS, one after the
+# other at the flow's thread count, then their sign-offs one at a time, since
+# two together took 42 GB of the machine's 47. Beside the 1.0 GHz sign-off
+# run the project's own checks of the 1.0 GHz and grade layouts; beside the
+# grade's, the 1.0 GHz block's power tables, BIST power and BIST-activity IR,
+# gate table and views, and the derivative's own checks; beside the
+# derivative's, the grade's. The derivative's follow, then the tables by
+# class of the three routed layouts. Each sign-off records its main figures
+# in runs/signoff.csv, to be committed with it. The runs have no
+# prerequisites of their own, so that only one make at a time looks at the
+# stages' input hashes.
+.PHONY: signoff signoff-base signoff-base-run own-checks own-checks-base own-checks-grade own-checks-compact after-base after-grade after-compact tables
 SIGNOFF_FLAGS ?= -j 6 --record
 signoff:
 	$(MAKE) --no-print-directory gds
 	$(MAKE) --no-print-directory grade-gds
+	$(MAKE) --no-print-directory compact-gds
 	@failed=0; \
 	$(MAKE) --no-print-directory -k -j 3 --output-sync=target signoff-base-run own-checks-base own-checks-grade || failed=1; \
-	$(MAKE) --no-print-directory -k -j 2 --output-sync=target signoff-1100-run after-base || failed=1; \
-	$(MAKE) --no-print-directory after-grade || failed=1; \
+	$(MAKE) --no-print-directory -k -j 3 --output-sync=target signoff-1100-run after-base own-checks-compact || failed=1; \
+	$(MAKE) --no-print-directory -k -j 2 --output-sync=target signoff-compact-run after-grade || failed=1; \
+	$(MAKE) --no-print-directory after-compact || failed=1; \
 	$(MAKE) --no-print-directory tables || failed=1; \
 	test $$failed -eq 0
 signoff-base: gds
@@ -431,11 +487,14 @@ own-checks:
 	$(MAKE) --no-print-directory check-slvt SLVT_NETLIST=$(OWN_FLOW)/final/vox.def
 	$(MAKE) --no-print-directory check-utilization UTILIZATION_DEF=$(OWN_FLOW)/final/vox.def UTILIZATION_FLAGS=--without-fill
 	$(MAKE) --no-print-directory check-pins PINS_DEF=$(OWN_FLOW)/final/vox.def
-	$(PYTHON) scripts/check_floorplan.py --def $(OWN_FLOW)/place/vox.def --settings flow/settings.tcl
+	$(PYTHON) scripts/check_floorplan.py --def $(OWN_FLOW)/place/vox.def --settings $(CHECK_SETTINGS)
 own-checks-base:
 	$(MAKE) --no-print-directory own-checks
 own-checks-grade:
 	$(MAKE) --no-print-directory own-checks OWN_FLOW=$(GRADE_FLOW) OWN_DIR=$(GRADE_DIR)/checks OWN_PERIOD=$(GRADE_PERIOD)
+own-checks-compact:
+	$(MAKE) --no-print-directory own-checks OWN_FLOW=$(COMPACT_FLOW) OWN_DIR=$(COMPACT_DIR)/checks OWN_PERIOD=1.0 \
+	    CHECK_SETTINGS="flow/settings.tcl $(COMPACT_SETTINGS)"
 
 # What follows each sign-off: power by group, the BIST run's power and its
 # static drop, the macro gate table, the views with their read-back, and the
@@ -448,6 +507,7 @@ lef-compare: $(LEF_COMPARE)
 after-base:
 	@failed=0; \
 	$(MAKE) --no-print-directory power-groups POWER_SIGNOFF_DIR=build/signoff/vox POWER_LIMITS=signoff/vox.limits.toml || failed=1; \
+	$(MAKE) --no-print-directory clock-power CLOCK_POWER_SIGNOFF_DIR=build/signoff/vox CLOCK_POWER_DEF=$(FINAL_DIR)/vox.def || failed=1; \
 	$(MAKE) --no-print-directory -j 2 bist-power BIST_POWER_NETLIST=$(FINAL_DIR)/vox.v BIST_POWER_SIGNOFF_DIR=build/signoff/vox \
 	    BIST_POWER_LIMITS=signoff/vox.limits.toml BIST_POWER_PERIOD=1.0 || failed=1; \
 	$(MAKE) --no-print-directory -j 2 bist-ir BIST_IR_DEF=$(FINAL_DIR)/vox.def BIST_IR_SIGNOFF_DIR=build/signoff/vox BIST_IR_LIMITS=signoff/vox.limits.toml \
@@ -469,6 +529,21 @@ after-grade:
 	$(MAKE) --no-print-directory views VIEWS_DIR=$(GRADE_DIR)/views VIEWS_BUILD=$(GRADE_FLOW) VOX_GRADE=$(GRADE) || failed=1; \
 	$(MAKE) --no-print-directory lef-compare LEF_COMPARE=$(GRADE_DIR)/views/vox.lef || failed=1; \
 	test $$failed -eq 0
+after-compact:
+	@failed=0; \
+	$(MAKE) --no-print-directory power-groups POWER_SIGNOFF_DIR=build/signoff/vox-compact POWER_LIMITS=signoff/vox-compact.limits.toml || failed=1; \
+	$(MAKE) --no-print-directory clock-power CLOCK_POWER_SIGNOFF_DIR=build/signoff/vox-compact CLOCK_POWER_DEF=$(COMPACT_FINAL)/vox.def || failed=1; \
+	$(MAKE) --no-print-directory -j 2 bist-power BIST_POWER_NETLIST=$(COMPACT_FINAL)/vox.v BIST_POWER_SIGNOFF_DIR=build/signoff/vox-compact \
+	    BIST_POWER_LIMITS=signoff/vox-compact.limits.toml BIST_POWER_PERIOD=1.0 || failed=1; \
+	$(MAKE) --no-print-directory -j 2 bist-ir BIST_IR_DEF=$(COMPACT_FINAL)/vox.def BIST_IR_SIGNOFF_DIR=build/signoff/vox-compact BIST_IR_LIMITS=signoff/vox-compact.limits.toml \
+	    BIST_IR_POWER_DIR=build/power/bist/vox-compact BIST_IR_DIR=build/power/ir/vox-compact || failed=1; \
+	$(MAKE) --no-print-directory macro-gates GATES_DIR=$(COMPACT_DIR)/gates GATES_DEF=$(COMPACT_FINAL)/vox.def GATES_GRADE= \
+	    GATES_SPEF=build/signoff/vox-compact/parasitics/SS.spef || failed=1; \
+	$(MAKE) --no-print-directory views VIEWS_DIR=$(COMPACT_DIR)/views VIEWS_BUILD=$(COMPACT_FLOW) || failed=1; \
+	$(MAKE) --no-print-directory lef-compare-compact LEF_COMPACT=$(COMPACT_DIR)/views/vox.lef || failed=1; \
+	$(MAKE) --no-print-directory hold-offset HOLD_OFFSET_FLOW=$(COMPACT_FLOW) HOLD_OFFSET_SIGNOFF=build/signoff/vox-compact \
+	    HOLD_OFFSET_SETTINGS=$(COMPACT_SETTINGS) HOLD_OFFSET_DIR=build/hold_offset/vox-compact || failed=1; \
+	test $$failed -eq 0
 
 # Endpoints within 100 ps of failing at a grade's constraints, by class,
 # in every mode, at SS (setup, hold) and FF (hold), one session each, in
@@ -476,7 +551,7 @@ after-grade:
 # GAP_SPEF_DIR's SS.spef and FF.spef, or estimated from the placement when
 # GAP_SPEF_DIR is empty, or by the flow's extraction when it is 'extract'.
 # GAP_GRADE names the grade whose constraints apply (empty for 1.0 GHz).
-.PHONY: gap tables-base tables-grade
+.PHONY: gap tables-base tables-grade tables-compact
 GAP_DIR ?= build/gap/base
 GAP_DEF ?= $(FINAL_DIR)/vox.def
 GAP_SPEF_DIR ?= build/signoff/vox/parasitics
@@ -520,17 +595,22 @@ tables-grade:
 .PHONY: hold-causes
 HOLD_CAUSES_FLOW ?= $(FLOW_BUILD)
 HOLD_CAUSES_GRADE ?=
+HOLD_CAUSES_SETTINGS ?= $(if $(HOLD_CAUSES_GRADE),flow/grade_$(HOLD_CAUSES_GRADE).tcl)
 HOLD_CAUSES_DIR ?= build/checks/vox/hold
 hold-causes:
 	@mkdir -p $(HOLD_CAUSES_DIR)
 	@rm -f $(HOLD_CAUSES_DIR)/causes.tsv $(HOLD_CAUSES_DIR)/ends.tsv
-	env FLOW_BUILD=$(HOLD_CAUSES_FLOW) VOX_GRADE=$(HOLD_CAUSES_GRADE) GRADE_SETTINGS=$(if $(HOLD_CAUSES_GRADE),flow/grade_$(HOLD_CAUSES_GRADE).tcl) \
+	env FLOW_BUILD=$(HOLD_CAUSES_FLOW) VOX_GRADE=$(HOLD_CAUSES_GRADE) GRADE_SETTINGS=$(HOLD_CAUSES_SETTINGS) \
 	    HOLD_CAUSES_OUT=$(HOLD_CAUSES_DIR)/ends.tsv HOLD_CAUSES_SUMMARY=$(HOLD_CAUSES_DIR)/causes.tsv \
 	    $(PNR_RUN) flow/hold_causes.tcl > $(HOLD_CAUSES_DIR)/hold_causes.log 2>&1 || { tail -5 $(HOLD_CAUSES_DIR)/hold_causes.log; exit 1; }
 	@column -t -s '	' $(HOLD_CAUSES_DIR)/causes.tsv
-tables: tables-base tables-grade
+tables-compact:
+	$(MAKE) --no-print-directory -j 6 gap GAP_DIR=build/gap/vox-compact GAP_DEF=$(COMPACT_FINAL)/vox.def \
+	    GAP_SPEF_DIR=build/signoff/vox-compact/parasitics GAP_TITLE="The compact derivative's routed layout"
+tables: tables-base tables-grade tables-compact
 	$(MAKE) --no-print-directory hold-causes
 	$(MAKE) --no-print-directory hold-causes HOLD_CAUSES_FLOW=$(GRADE_FLOW) HOLD_CAUSES_GRADE=$(GRADE) HOLD_CAUSES_DIR=$(GRADE_DIR)/checks/hold
+	$(MAKE) --no-print-directory hold-causes HOLD_CAUSES_FLOW=$(COMPACT_FLOW) HOLD_CAUSES_SETTINGS=$(COMPACT_SETTINGS) HOLD_CAUSES_DIR=$(COMPACT_DIR)/checks/hold
 
 # Each macro's clock gate on a routed layout at SS, with its sign-off's
 # parasitics: distance from the macro's pin, clock advance and enable slack
@@ -641,3 +721,7 @@ include mk/bist.mk
 include mk/power.mk
 include mk/ir.mk
 include mk/fold.mk
+include mk/lef.mk
+include mk/clock_power.mk
+include mk/hold_offset.mk
+include mk/channels.mk

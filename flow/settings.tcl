@@ -69,6 +69,9 @@ set m5_strap_width 0.12
 set m6_strap_width 0.288
 set mesh_width 1.6
 set mesh_pitch 21.6
+# The M8 straps lie midway between M6 straps (at 2.7 um and every 5.4 um
+# after), where the M5 to M8 via stacks clear them
+set mesh_offset 5.4
 
 # M8 and M9 lack resistance in the kit's RC file; the extraction rules give these.
 set upper_layer_rc {M8 8.4e-3 M9 8.9e-3}

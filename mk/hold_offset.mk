@@ -3,6 +3,7 @@
 HOLD_OFFSET_FLOW ?= $(FLOW_BUILD)
 HOLD_OFFSET_SIGNOFF ?= build/signoff/vox
 HOLD_OFFSET_GRADE ?=
+HOLD_OFFSET_SETTINGS ?= $(if $(HOLD_OFFSET_GRADE),flow/grade_$(HOLD_OFFSET_GRADE).tcl)
 HOLD_OFFSET_DIR ?= build/hold_offset/vox
 HOLD_OFFSET_MARGIN ?= 10
 HOLD_OFFSET_WINDOW ?= 20
@@ -46,7 +47,7 @@ hold-offset-views: $(HOLD_OFFSET_TABLES) $(HOLD_OFFSET_SIGNOFF_TABLES)
 $(HOLD_OFFSET_DIR)/%.tsv: $(HOLD_OFFSET_DEF) flow/hold_offset.tcl $(LAYOUT_COMMON) $(GAP_SEQ_LIBS)
 	@mkdir -p $(@D)
 	$(call run_stage,$*,env FLOW_BUILD=$(HOLD_OFFSET_FLOW) VOX_GRADE=$(HOLD_OFFSET_GRADE) \
-	    GRADE_SETTINGS=$(if $(HOLD_OFFSET_GRADE),flow/grade_$(HOLD_OFFSET_GRADE).tcl) \
+	    GRADE_SETTINGS=$(HOLD_OFFSET_SETTINGS) \
 	    HOLD_OFFSET_DEF=$(HOLD_OFFSET_DEF) HOLD_OFFSET_CORNERS="$(call hold_offset_corners,$*)" \
 	    HOLD_OFFSET_MODE=$(call hold_offset_mode,$*) HOLD_OFFSET_SPEF=$(call hold_offset_spef,$*) \
 	    HOLD_OFFSET_SEQ_DIR=$(call hold_offset_libs,$*) HOLD_OFFSET_THREADS=$(HOLD_OFFSET_THREADS) \
