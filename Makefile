@@ -438,6 +438,21 @@ signoff-compact-run:
 ci-compact-early: compact-place
 	$(SIGNOFF) run signoff/vox_compact.toml --early $(COMPACT_FLOW)/place/vox.def --out $(CI_DIR)/early-compact
 
+# Release 2.0's final DEFs, which the 1.0 GHz block and the grade must
+# rebuild to exactly (SHA-256 of the release run signoff-9, in
+# flow/reference/release-2.0.sha256). release-2.0-defs-bad checks a copy of
+# the list with one digit changed, which must fail.
+.PHONY: release-2.0-defs release-2.0-defs-bad
+RELEASE_20_DIGESTS := flow/reference/release-2.0.sha256
+release-2.0-defs:
+	sha256sum --check --strict $(RELEASE_20_DIGESTS)
+release-2.0-defs-bad:
+	@mkdir -p $(CI_DIR)
+	@sed '1s/^0/1/' $(RELEASE_20_DIGESTS) > $(CI_DIR)/release-2.0-bad.sha256
+	@if sha256sum --check --strict $(CI_DIR)/release-2.0-bad.sha256; then \
+	    echo "release-2.0-defs-bad: a changed digest passed"; exit 1; fi
+	@echo "release-2.0-defs-bad: the check fails on a changed digest, as it must"
+
 # Whole sign-off of release 2.1: the three levels to GDS, one after the
 # other at the flow's thread count, then their sign-offs one at a time, since
 # two together took 42 GB of the machine's 47. Beside the 1.0 GHz sign-off
@@ -456,6 +471,7 @@ signoff:
 	$(MAKE) --no-print-directory grade-gds
 	$(MAKE) --no-print-directory compact-gds
 	@failed=0; \
+	$(MAKE) --no-print-directory release-2.0-defs release-2.0-defs-bad || failed=1; \
 	$(MAKE) --no-print-directory -k -j 3 --output-sync=target signoff-base-run own-checks-base own-checks-grade || failed=1; \
 	$(MAKE) --no-print-directory -k -j 3 --output-sync=target signoff-1100-run after-base own-checks-compact || failed=1; \
 	$(MAKE) --no-print-directory -k -j 2 --output-sync=target signoff-compact-run after-grade || failed=1; \
