@@ -5,7 +5,8 @@ The plan was checked against the requirements before design work, by
 working concrete cases through it. A second reading of the plan added R12 to
 R15; R16 and R17 were found in the release 1.1 RTL, R18 to R21 in the plan of
 the 1.1 GHz grade, P1 and P2 in the plan of the grade's power recovery, and
-T1 to T5 in the plan of release 2.0.
+T1 to T5 in the plan of release 2.0, and C1 to C4 in the plan of the compact
+derivative.
 Each row gives the failing case as it stood in the plan or the RTL, its
 severity, the fix now in the specification, and the testbench run
 (``+test=NAME``) or flow run that covers it.
@@ -321,3 +322,56 @@ severity, the fix now in the specification, and the testbench run
      - equivalence of each grade's placed netlist (``make lec``,
        ``make grade-lec``); the macro gate table of each layout
        (``make macro-gates``)
+   * - C1
+     - high
+     - The derivative's outline is about 1.58:1 at near 66% starting
+       utilization, while the floorplan targets and the project's floorplan
+       check held 2:1 and 52% (within 2%). No 2:1 outline a fifth smaller
+       fits the two 84 um macro rows (344.9 x 172.4 um leaves no core between
+       them), so every CI run would have failed the derivative.
+     - The derivative's outline is its own (specification, section Compact
+       derivative). 2:1 and 52% stay the targets of ``vox`` and
+       ``vox-1100``. The floorplan, utilization and pin checks take each
+       level's width, rows, utilization and pin bands from its settings.
+     - the floorplan, utilization and pin checks of all three levels (CI);
+       ``make check-floorplan-wrong-level``, in which each level's check
+       fails on the other's placed layout (CI)
+   * - C2
+     - high
+     - Moving the north and south pins by half the removed width, 38.25 um,
+       puts all 150 of them off the M5 (0.048 um) and M7 (0.064 um) tracks,
+       and 59,500 um2 is not a fifth under 74,326 um2.
+     - The north and south pins move as one group by a multiple of 0.192 um
+       (43.776 um west, with the gap), and the die is 306.60 x 193.86 um
+       (59,438 um2, at most 59,461 um2 by the specification's limits).
+     - ``make lef-compare-compact`` on the derivative's LEF;
+       ``make lef-compare-bad-west`` and ``make lef-compare-bad-grid``, which
+       pass only when the comparison fails on a pin moved along the west
+       edge and on an offset off the grid (CI)
+   * - C3
+     - high
+     - With equal channels of about 16 um the area east of the centre gap
+       falls from about 16,000 to 8,800 um2 against about 5,600 um2 of
+       encoder, scatter and bin-sum cells, where the encoder's paths limit
+       setup, and the fallback named (logic in the central band) sends logic
+       into release 2.0's most congested region.
+     - Channels are sized per unit from release 2.0's placed area by channel
+       (edge channels narrowed, channel 1 cut to 9 um, the gap and its pins
+       moved west to give the encoder's channel 34 um), judged at placement
+       and global route on the congestion map before any detailed route.
+     - ``make channels`` on the derivative's global route (run record of
+       the derivative); setup at SS by class in the tables by class
+   * - C4
+     - medium
+     - The derivative draws about the same power in four fifths of the area,
+       with fewer straps across its width. A rise of 25 to 50% in the drop
+       would take VSS from 1.42% to about 2.0% and leave the top about 1.0%
+       of the 3%, while sign-off's 3% still passes.
+     - The derivative's grid is designed so that the larger of its workload
+       and BIST-run drops is at most 1.5% per rail: its M8 and M9 mesh, which
+       carries no signals, runs at half the 1.0 GHz block's pitch (10.8 um),
+       so that the top feeds it at twice the supply pins (specification,
+       section Compact derivative). The integration notes restate the top's
+       share.
+     - sign-off's ``ir`` and ``make bist-ir`` on the derivative's final
+       layout in the release run; integration notes

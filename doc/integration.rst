@@ -20,7 +20,62 @@ commit 4d8bb7b. Figures of the 1.1 GHz grade of release 1.3 name signoff-7,
 the release run of 1.3, and those of release 1.4 name signoff-8, its
 release run, which measured the unchanged 1.0 GHz block again. Figures of
 release 2.0 name signoff-9, its release run from a clean checkout of
-commit 03b4d3c.
+commit 03b4d3c. Figures of the compact derivative name the run that made
+them.
+
+Compact derivative (release 2.1)
+--------------------------------
+
+``vox-compact`` is the 1.0 GHz block in a die a fifth smaller, for a top
+that needs the area. Its function, netlist, SDC and modes, clocks, port
+budgets, register map, scan and BIST are those of ``vox``, so the top
+changes only its floorplan, its supply hookup and the block's views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - What the top gets
+     - ``vox-compact``
+   * - Outline and LEF
+     - A die of 306.60 x 193.86 um (59,438 um2; ``vox``: 383.40 x
+       193.86 um), its own LEF (``build/vox-compact/views/vox.lef``).
+       ``make lef-compare-compact`` holds it to release 1.4's LEF by the
+       derivative's rule (section Hand-off views of the views document).
+   * - Pin positions
+     - Every signal pin keeps its name, edge, layer and shape. The west
+       pins (``pt_*``) stand where they stand on ``vox``, the east pins
+       (``bev_*``) at the same heights on the east edge, 76.80 um further
+       west. The north (``s_axi_*``) and south (clocks, resets, scan,
+       BIST) pins keep their spacing and order and move together by
+       43.776 um west, a whole number of M5 and M7 tracks; they run from
+       128.0 to 167.7 um along the edge (``vox``: 171.8 to 211.5 um).
+   * - Power hookup
+     - The supply pins are the block's M8 and M9 mesh straps, 1.6 um wide,
+       at a pitch of 10.8 um for each rail (``vox``: 21.6 um), so the top
+       lands twice as many vias per um. Its own M9 straps and bumps feed
+       them as on ``vox``.
+   * - IR share
+     - The larger of the workload's and the BIST run's static drops is
+       0.89% on VDD and 0.65% on VSS (``vox``: 1.28% and 1.42%), which
+       leaves the top 2.11% and 2.35% of the 3% per rail (development
+       sign-off compact-2 of commit 3ac61e6; ``runs/compact/ir.rst``).
+   * - Timing views
+     - The derivative's own Liberty, SDC, netlist and SPEF
+       (``build/vox-compact/views/``). The clock latency at SS is 305 ps
+       (``vox``: 315 ps), and hold at FF inside the block ends at +14.1 ps
+       in sign-off's timing (``vox``: +5.4 ps), so a top whose flat timing
+       reads hold a few ps worse than the block alone keeps room. Setup
+       ends at +37.1 ps at SS. The port budgets are ``vox``'s.
+   * - Power
+     - 98.0 mW on the workload run (``vox``: 99.3 mW), and 118.5 mW in BIST
+       with a step of +28.0 mW at its start (``vox``: 119.4 mW,
+       +28.3 mW).
+   * - What stays
+     - The function, ports and register map, the SDC's modes (``func``,
+       ``shift``, ``bist``), clocks, port budgets and case analysis, the
+       BIST (two groups, 5,126 cycles) and the 16 scan chains, whose
+       order is the layout's own, as on every layout.
 
 Release 2.0
 -----------

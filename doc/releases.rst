@@ -58,7 +58,26 @@ Builds
        ``design.json`` only in its clock periods
    * - ``make grade-lec``
      - equivalence of the grade's placed netlist with ``rtl/``
-   * - ``make own-checks``, ``own-checks-base``, ``own-checks-grade``
+   * - ``make compact-place``, ``compact-gds`` (any stage as ``compact-STAGE``)
+     - the compact derivative ``vox-compact``: the 1.0 GHz block's
+       synthesized netlist (make copies it, never synthesizes it again) laid
+       out in ``build/vox-compact/`` with ``flow/compact.tcl`` over the
+       common settings
+   * - ``make channels``, ``channels-plan``
+     - area, cell density and global-route demand by macro-row opening of a
+       layout (``CHANNELS_DEF``), and the expected table for candidate
+       opening widths
+   * - ``make lef-compare-compact``
+     - the derivative's LEF against release 1.4's: names, edges, layers,
+       order and shapes equal, west pins in place, east pins at their
+       heights, and the north and south pins moved by one offset on the
+       0.192 um grid
+   * - ``make clock-power``, ``make hold-offset``
+     - a sign-off run's clock network power by part (tree, register gates
+       and the buffers behind them, macro gates and branches, register
+       clock pins), and hold at FF per endpoint from the hold stage's view
+       to sign-off's, with the offset split by its causes
+   * - ``make own-checks``, ``own-checks-base``, ``own-checks-grade``, ``own-checks-compact``
      - the project's own checks of a grade: the four-state check, the BIST
        start and group benches, scan shift through every chain, the BIST
        acceptance on the RTL and the final netlist at the grade's period,
@@ -82,11 +101,13 @@ Builds
        routed layouts with their sign-off's parasitics, and the hold
        buffers of both by class and cause
    * - ``make signoff``
-     - both grades to GDS, the 1.0 GHz sign-off beside the own checks of
-       both layouts, the grade's sign-off beside the 1.0 GHz block's power
-       tables, BIST power and drop, gate table, views and LEF comparison,
-       then the same for the grade and the tables. Every sign-off runs
-       with ``--record``.
+     - the three levels to GDS, the 1.0 GHz sign-off beside the own checks
+       of the 1.0 GHz and grade layouts, the grade's sign-off beside the
+       1.0 GHz block's power tables, BIST power and drop, gate table, views
+       and LEF comparison and the derivative's own checks, the derivative's
+       sign-off beside the same for the grade, then the same for the
+       derivative with its clock power and hold offset, and the tables of
+       all three. The sign-offs run one at a time, each with ``--record``.
 
 The test command
 ~~~~~~~~~~~~~~~~
@@ -100,8 +121,13 @@ the placed layout, the floorplan check with the spare plan, the
 utilization, pin and SLVT checks, and scan stitching with its balance
 check. For the 1.1 GHz grade it runs the lock, design and bench checks (the
 testbench at 0.909 ns), the grade's placement with its early sign-off and
-the equivalence of its placed netlist. Last come the gate check on the RTL
-and its two failing cases.
+the equivalence of its placed netlist. Then come the gate check on the RTL
+and its two failing cases. Last, it places the compact derivative from the
+1.0 GHz netlist and runs its floorplan, utilization and pin checks with its
+own settings, each level's floorplan check on the other level's placed
+layout, which must fail, and the derivative's LEF comparison on a
+synthetic variant of release 1.4's LEF, which must pass, and on a pin
+moved along the west edge and an offset off the grid, which must fail.
 
 Rebuilding release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -123,6 +149,24 @@ The three digests must equal those of the release run signoff-8:
 runs at the flow's fixed thread count, so a rebuild repeats the release's
 layouts exactly. Release 1.3 is rebuilt the same way from b4cccb9
 (``868b627a...`` for its grade).
+
+Rebuilding release 2.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 adds the derivative's limits to the lock, so release 2.0's
+commit fails the lock check against today's lock, as 1.4's does. A rebuild
+of 2.0 is judged by its final DEFs. In a clean checkout of the release
+commit with an empty ``build/``::
+
+    git checkout 03b4d3c
+    make gds grade-gds
+    sha256sum build/flow/final/vox.def build/vox-1100/flow/final/vox.def
+
+The two digests must equal those of the release run signoff-9:
+``0d6226eb...`` for ``vox`` and ``2291a677...`` for ``vox-1100``
+(``runs/signoff-9.rst``). Release 2.1 changes no flow code that either
+layout runs through, so ``make gds grade-gds`` on release 2.1 gives the same
+two DEFs, and its release run shows that.
 
 Releases
 --------

@@ -14,6 +14,10 @@ gives the arithmetic, the pipeline and the budgets. Every formula here is
 bit-exact: the reference model in ``model/`` computes the same values, and the
 testbench compares every beat and status register against it.
 
+This is revision 2.1 of the specification. It adds the compact derivative
+``vox-compact``, the same block in an outline a fifth smaller (section
+Compact derivative).
+
 Notation: ``>>>`` is an arithmetic (floor) shift of a signed value, ``>>`` a
 logical shift of an unsigned one. ``sat_n(v)`` clamps v to the signed n-bit
 range, ``usat_n(v)`` to the unsigned one. Products are exact before shifting.
@@ -1016,9 +1020,14 @@ What each step gained at 1.0 GHz, against release 1.4's 149.0 mW:
    flow: the macros' Liberty power fell from 56.4 to 4.9 mW (-51.5 mW), as
    expected from the grade.
 #. The clock network grew from 7.9 to 9.8 mW (+1.9 mW, where +0.4 mW was
-   expected). The tree holds 1,338 BUFx12 against 645 in release 1.4; the
-   macros' branches and the flow's new hold stage were not separated out
-   as the cause, and this is listed as open.
+   expected). ``make clock-power`` splits it by part (run record of the
+   clock power, on the release runs signoff-8 and signoff-9): the
+   ungated ``clk`` tree ahead of the register gates holds 625 cells
+   against 311 in release 1.4 (+1.6 mW), and the buffers behind the
+   register gates 1,364 against 639 (+0.7 mW). The 20 macro gates and
+   their branches draw 0.46 mW, 0.11 mW less than 1.4's ungated branches.
+   The tree builder chose the deeper tree on 2.0's placement with the same
+   settings; why was not traced.
 #. Registers, logic and leakage together moved from 6.8 to 6.6 mW.
 
 The block draws 99.3 mW, 5.7 mW under the goal of 105.0 mW. In BIST, two
@@ -1026,3 +1035,190 @@ groups gave the expected half step: at 1.0 GHz the run draws 119.4 mW
 against 91.1 mW before it (+28.3 mW, expected about +31 mW), and the
 grade's run draws 130.7 mW against 98.9 mW (+31.8 mW,
 expected about +34 mW; +62.9 mW with one group in release 1.4).
+
+Compact derivative
+------------------
+
+``vox-compact`` is the 1.0 GHz block in an outline a fifth smaller. It
+takes the same RTL (frozen at 8029ff7), the same synthesized scan netlist,
+constraints, modes, clocks and port budgets, and the same power budget. In
+release 2.0's layout the standard cells and taps take 11,504 um2 after the
+route stage's repair, only 26% of the 44,805 um2 of core that the macros
+leave, so most of the outline's width is channel (run record of the
+channels, release run signoff-9).
+
+Outline. The die is 306.60 x 193.86 um (59,438 um2, a fifth under the
+1.0 GHz block's 74,326 um2) with a core of 302.28 x 189.54 um, 702 rows.
+It keeps the 1.0 GHz block's height, so the two 84 um macro rows and the
+heights of the west and east pins stay. No 2:1 outline of that area fits
+the two rows (344.9 x 172.4 um leaves no core between them), so the
+derivative's outline is its own, about 1.59:1. The 2:1 aspect and the 52%
+starting utilization stay the targets of ``vox`` and ``vox-1100``. The
+derivative's starting utilization is what its outline gives the scan
+netlist at placement, 66.2%; it is a measured figure, not a target, and the
+floorplan check holds it at 66.0% within 2% so that a change shows.
+
+Targets. Every 1.0 GHz target of release 2.0 holds except the outline and
+the starting utilization: ``clk`` at 1.0 ns and ``axi_clk`` at 2.0 ns in
+``func`` and ``bist``, 10 ns in ``shift``, uncertainty 30 ps for setup and
+8 ps for hold, 5% OCV, setup at SS and hold at SS and FF in every mode, the
+port budgets with the port registers within 30 ps of the mean arrival, SLVT
+at most 25%, 16 chains within 2%, the spare plan of section Spare cells, at
+most 47.6 cycles a point, March C- in two groups within 8,000 cycles with
+the stuck-bit acceptance on the RTL and the final netlist, at most
+105.0 mW on the workload, a static drop of 3% per rail at the macro loads,
+signals on M1 to M7 and supplies on M8 and M9. In addition:
+
+- the die is 193.86 um high and at most 59,461 um2;
+- hold at FF is at least +10 ps in sign-off's timing;
+- the larger of the workload's and the BIST run's static drops is at most
+  1.5% per rail, which leaves the top at least half of the 3%;
+- every macro's clock comes ahead of the registers' mean arrival at SS,
+  with no hold buffer at a macro input;
+- the pins keep release 1.4's names, edges, layers and order, the west and
+  east pins their heights, and the north and south pins their spacing,
+  moved as one group with the centre gap by a multiple of 0.192 um (a
+  whole number of M5 and M7 track pitches, 0.048 and 0.064 um).
+
+Channel plan. The rows keep their macros, order, orientations and pairs,
+so each row still has its four channels, the gap and two edge channels,
+but 76.80 um less of them. Each opening was sized from the cells that it
+held in release 2.0, read from the route stage's global route (``make
+channels``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opening
+     - 2.0 width (um)
+     - 2.0 cells and taps (um2)
+     - 2.0 density
+     - 2.0 vertical use
+     - Derivative width (um)
+   * - West edge
+     - 15.0
+     - 35
+     - 1%
+     - 4%
+     - 3.0
+   * - Channel 1 (``u_bin``)
+     - 35.4
+     - 340
+     - 6%
+     - 10%
+     - 9.0
+   * - Channel 2 (``u_win``, ``u_bin``, ``u_regs``)
+     - 35.5
+     - 2,284
+     - 38%
+     - 27%
+     - 30.1
+   * - Centre gap (``u_regs`` and every unit)
+     - 40.0
+     - 3,821
+     - 55%
+     - 31%
+     - 40.0
+   * - Channel 3 (``u_enc``)
+     - 35.5
+     - 2,129
+     - 35%
+     - 17%
+     - 34.0
+   * - Channel 4 (``u_enc``, ``u_scat``)
+     - 35.5
+     - 944
+     - 16%
+     - 20%
+     - 15.9
+   * - East edge (``u_scat``)
+     - 15.0
+     - 316
+     - 13%
+     - 5%
+     - 3.0
+   * - Middle band
+     - under the macros
+     - 1,631
+     - 55%
+     - \-
+     - unchanged
+
+Density counts cells and taps over the opening less the 2 um macro halos.
+Vertical use is the share of the M3, M5 and M7 tracks across a channel
+that its wires take, averaged over its length, with the tracks that the
+grid and the macros block counted as used. The edge channels face only
+macro backs and held no more than the taps and the port cells beside the
+west and east pins, which sit in the middle band, so they narrow to 3 um.
+Channel 1 held 6% and narrows to 9 um, where the two macros' pins still
+face it and global route reads a vertical use of 26%. The centre
+gap keeps its 40 um, since its pins span 39.8 um of it, and stays the
+densest opening, so no logic is pushed into it or into the middle band,
+which was already the most congested region of 2.0's map. The rest goes
+to channels 2 to 4 by their cells, with channel 3, where the encoder's
+lanes and accumulators limit setup, kept nearest its 2.0 width.
+
+With the gap at the centre (pins moved 38.40 um west), channel 3 came to
+28 um, and the encoder's lanes spread along the channel: setup at
+placement missed by 52.0 ps on the weight register's fan-out into the lane
+accumulators. The gap and its pins therefore move 5.376 um further west
+(43.776 um in all, 228 steps of 0.192 um), which gives channel 3 its 34 um
+and takes 5.4 um from channel 2. The gap runs from 127.89 to 167.89 um.
+
+Grid. The derivative draws about the same power in four fifths of the
+area. The first layout, on release 2.0's grid, read 1.19% on VDD (beside
+``u_beam_mem``) and 1.26% on VSS (in channel 3) on the workload, against
+release 2.0's 1.08% and 1.42%, while release 2.0's BIST run read up to
+0.2% more than its workload. The M8 and M9 mesh, which carries no signals,
+runs at half the pitch, 10.8 um, with its M8 straps midway between the M6
+straps, where the M5 to M8 via stacks clear them. The M1 and M2 rails and
+the M5 and M6 straps are those of the 1.0 GHz block, so no signal track is
+lost.
+
+Clock and hold. The tree's settings are the 1.0 GHz block's, with two
+changes measured on the derivative's first layouts (``make hold-offset``).
+The hold stage read hold at FF up to 5.9 ps better than sign-off at the
+macro inputs, 4.0 ps at other register inputs and 3.5 ps at the scan links,
+almost all of it in the extraction, and sign-off read +10.1 ps against the
+stage's 15 ps margin. The stage's margin is 17 ps and the scan links' 15 ps,
+the offsets and about 1.5 ps more. The north row's clock pins are at the
+macros' north ends, about 90 um from the middle band, so their branches
+need the tree's early taps near the centre: a branch may start at a tap
+up to 120 um away (60 um in the 1.0 GHz block), which keeps every macro
+at least 50 ps ahead of the registers' mean and leaves the macro inputs
+above the margin.
+
+What stays as in release 2.0: the netlist, which is ``vox``'s synthesis
+shared by make, the spare plan, the scan chains' stitching, the tree's cells
+and clusters, the M1 to M6 grid, the routing layers and the flow's other
+settings.
+
+What each step gained, on the development sign-offs compact-1 and
+compact-2 (commit 3ac61e6) of the derivative (run record of the
+derivative's closure):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Before
+     - After
+   * - Gap and pins 5.376 um west, channel 3 from 28 to 34 um
+     - setup at placement -52.0 ps
+     - +19.8 ps
+   * - Hold margins 17 and 15 ps from the measured offset
+     - hold at FF in sign-off's timing +10.1 ps (compact-1)
+     - +14.1 ps (compact-2)
+   * - Mesh at half pitch
+     - workload drop 1.19% VDD, 1.26% VSS (compact-1)
+     - 0.70% and 0.61%; BIST run 0.89% and 0.65% (compact-2)
+   * - Tap reach 90, then 120 um
+     - macro clocks 34 to 84 ps ahead at the tree, three macro-input hold
+       buffers with the new grid at 90 um
+     - 50 to 85 ps ahead at the tree, 62.5 to 106.8 ps at sign-off, none
+       at a macro input
+
+The derivative signs off at setup +37.1 ps at SS, hold +14.1 ps at FF and
+98.0 mW, in 59,437 um2, and its larger drop leaves the top 2.11% on VDD
+and 2.35% on VSS. The price is the hold buffers: 842 against ``vox``'s
+293, for the 7 ps more of margin at FF.

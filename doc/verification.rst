@@ -995,3 +995,52 @@ column for the buffers that lie on no end's worst path. The script fails if
 the classes do not add up to the layout's hold buffers. It is an analysis,
 not a check of a target, and ``make tables`` runs it on both routed
 layouts.
+
+Compact derivative
+------------------
+
+``vox-compact`` is the 1.0 GHz block's netlist in its own outline, so its
+RTL checks are those of ``vox``: sign-off's function checks run on the same
+``design.json``. ``make own-checks-compact`` runs on the derivative's layout
+what ``make own-checks-base`` runs on the 1.0 GHz layout, at 1.0 ns, with
+the derivative's settings for the floorplan, utilization and pin checks.
+``make signoff`` runs it beside the grade's sign-off, and runs the
+derivative's power by group, clock power, BIST power, BIST-run drop, macro
+gate table, views, LEF comparison and hold offset after the derivative's
+sign-off.
+
+The derivative's own checks of its outline and pins:
+
+- The floorplan, utilization and pin checks read a level's settings after
+  the common ones (``CHECK_SETTINGS``), and hold the frozen width where a
+  level gives one, 2:1 where it does not, the frozen rows, the level's
+  utilization and its pin bands. ``make check-floorplan-wrong-level`` runs
+  each level's check on the other level's placed layout and passes only if
+  the check fails there: ``core aspect 1.595, not 2:1`` and the
+  utilization for the derivative's layout with the 1.0 GHz settings, and
+  ``core 379.08 um wide, not the level's 302.28 um``, the utilization and
+  the pin bands for the 1.0 GHz layout with the derivative's settings. CI
+  runs it.
+- ``make lef-compare-compact`` holds the derivative's LEF to release 1.4's
+  by the rule in the views document. ``make lef-compare-variant`` makes a
+  synthetic derivative of release 1.4's LEF (306.60 um wide, north and
+  south pins 38.40 um west), which must pass, and ``make
+  lef-compare-bad-west`` and ``make lef-compare-bad-grid`` make one with
+  ``pt_valid`` moved 0.192 um along the west edge and one with an offset of
+  38.25 um, which must fail on that pin and on the offset's grid. CI runs
+  all three. ``lef-compare-bad-unread`` and ``lef-compare-bad-missing``
+  show the comparison failing on an unread statement and a missing file.
+- ``make channels`` gives area, density and global-route demand by opening
+  of a layout. ``make channels-bad`` feeds it a dump cut short, a garbled
+  gcell line, a garbled component, a missing DEF and widths that overrun
+  the core, and passes only when each ends as unreadable.
+- ``make hold-offset`` times hold at FF per endpoint in the hold stage's
+  view and in sign-off's, and splits the difference into corners, clock
+  gate arcs, modes, extraction and session. It fails unless its sign-off
+  view's worst equals sign-off's own report within 0.1 ps, and ``make
+  hold-offset-bad`` shows it failing on a table cut short.
+- ``make clock-power`` splits a sign-off run's clock power by part. It
+  fails unless its parts add up to sign-off's clock power within 0.01 mW
+  and its session's power matches sign-off's table within 0.5%, and
+  ``make clock-power-bad`` shows it failing with the macro branch buffers'
+  rows taken out.

@@ -61,6 +61,20 @@ release 1.4's 1.0 GHz LEF, which the repository keeps in
 equal, so that the top can take either grade in the place of the released
 block (see the test plan, section Speed grade).
 
+The compact derivative
+----------------------
+
+``make signoff`` writes the six views of ``vox-compact``'s final layout
+(``build/vox-compact/flow/final/``) into ``build/vox-compact/views/`` with
+the 1.0 GHz constraints, and reads each one back as above. Its LEF cannot
+equal release 1.4's, since the die is 76.80 um narrower, so ``make
+lef-compare-compact`` holds it to release 1.4's LEF by the derivative's
+rule: the same pin names, directions, edges, layers, order and shapes, the
+west pins at their positions, the east pins at their heights on the new east
+edge, and every north and south pin moved by one offset that is a multiple
+of 0.192 um. The supply pins are compared by name, use and layer only,
+since the derivative's M8 and M9 mesh has its own pitch and count.
+
 Building
 --------
 
