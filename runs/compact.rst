@@ -9,7 +9,8 @@ threads unless it says four; figures are the flow's own (``place/``,
 come from ``make gap`` and ``make hold-causes`` on the same layout. Two
 layouts went through sign-off without ``--record``, as development runs:
 compact-1 and compact-2, the second from commit 3ac61e6, whose final DEF
-has the SHA-256 ``00262283...``. Sign-off passed every item on both except
+has the SHA-256 ``00262283...``; the runs before it were working changes of
+the settings on the flow of commit e08b6f7, as the run table says. Sign-off passed every item on both except
 ``record``, which a run without ``--record`` fails. The release run of 2.1
 is to rebuild compact-2 exactly and sign it off with ``--record``.
 
@@ -146,7 +147,7 @@ Hold margin, macro clocks and grid
      - the plan of try 1, hold margin 15 ps, tap reach 60 um
      - +26.1 ps
      - +15.1 ps
-     - 828
+     - 851 (0)
      - 34.3 to 84.4 ps
    * - try 3
      - hold margins 17 and 15 ps (scan links), tap reach 90 um
@@ -292,7 +293,11 @@ macro gates and branches draw 0.57 mW (2.0: 0.46 mW), since the north
 row's branches reach further. The derivative's tree is thus between 1.4's
 and 2.0's in size, on a smaller die.
 
-Hold buffers by cause (``make hold-causes``), compact-2:
+Hold buffers by cause (``make hold-causes``), before the margins changed
+(compact-1, rebuilt exactly from its settings, 851 buffers: scan links 39
+clock skew, 133 short path, 8 port budget, 252 not needed on extracted
+wires, 432 in all; registers 159, 3, 235, 17, 414 in all; 5 at ports; none
+at macro inputs) and after, compact-2:
 
 .. list-table::
    :header-rows: 1
@@ -330,7 +335,10 @@ Hold buffers by cause (``make hold-causes``), compact-2:
 
 The derivative has 842 hold buffers against 2.0's 293, the price of
 meeting +10 ps at FF as sign-off reads it with margins of 17 and 15 ps
-where 2.0 used 10. ``make hold-offset`` on compact-2 reads the offset at
+where 2.0 used 10. Against compact-1 the total barely moved (851), but the
+mix did: fewer scan-link buffers that extracted wires do not need (252 to
+68), since the larger tap reach changed the tree, and more short paths
+padded to the higher margin. ``make hold-offset`` on compact-2 reads the offset at
 +4.4 ps at most (a scan link) and +2.7 ps at other register inputs, and no
 macro input comes within 20 ps of the margin.
 

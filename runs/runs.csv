@@ -35,3 +35,12 @@ base-g route,03b4d3c,final,24.1,0.0,,10.0 FF,0,0,,,release-2.0.rst
 grade-f route,03b4d3c,final,13.7,0.0,,10.1 FF,0,0,11266,70220,release-2.0.rst
 signoff-9 vox,03b4d3c,signoff,33.1,0.0,,5.4 FF,0,0,11192,59193,signoff-9.rst
 signoff-9 vox-1100,03b4d3c,signoff,22.6,0.0,,5.9 FF,0,0,11266,59263,signoff-9.rst
+compact first plan,working change,place,-52.0,-723.5,284.9,1.0 FF before tree,,,,,compact.rst
+compact try 1 (4 threads),working change,route,40.2,0.0,128.9,0.5 FF before hold stage,0,0,,,compact.rst
+compact try 2 (4 threads),working change,route,33.7,0.0,113.3,4.6 FF before hold stage,0,0,,,compact.rst
+compact-1,working change,final,26.1,0.0,243.9,15.1 FF,0,0,,,compact.rst
+signoff compact-1,working change,signoff,20.3,0.0,,10.1 FF,0,0,10912,59193,compact.rst
+compact try 3,working change,final,20.5,0.0,234.6,15.0 FF,0,0,,,compact.rst
+compact try 5,working change,final,27.5,0.0,269.5,15.1 FF,0,0,,,compact.rst
+compact-2,3ac61e6,final,33.2,0.0,195.5,15.0 FF,0,0,,,compact.rst
+signoff compact-2,3ac61e6,signoff,37.1,0.0,,14.1 FF,0,0,10965,59193,compact.rst
