@@ -342,6 +342,12 @@ padded to the higher margin. ``make hold-offset`` on compact-2 reads the offset 
 +4.4 ps at most (a scan link) and +2.7 ps at other register inputs, and no
 macro input comes within 20 ps of the margin.
 
+A third sign-off of the same layout at the release run's six cores, alone on
+the machine (compact-3), gave the same figures (goals included, 4 of 4),
+took 67 minutes and used at most 19.9 GB of the machine's 47 GB. With the
+1.0 GHz block's and the grade's sign-offs of about the same length, ``make
+signoff`` on all three levels should take about four hours.
+
 What failed or was not checked
 ------------------------------
 
