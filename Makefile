@@ -741,3 +741,4 @@ include mk/lef.mk
 include mk/clock_power.mk
 include mk/hold_offset.mk
 include mk/channels.mk
+include mk/tree_trial.mk

@@ -118,12 +118,76 @@ against 884 and a path depth of 8 to 11 levels against 7 to 8. The tree
 settings and the tree builder's call in ``flow/cts.tcl`` are the same in
 both releases, so the change follows the builder's own choice on 2.0's
 placement. In its 2.0 log the builder reports that it judged the tree deep
-and joined distant cells in twos to fours. We did not trace that choice
-further.
+and joined distant cells in twos to fours. The section Why the tree doubled
+traces that choice to the skew limit.
 
 The registers' clock pins are not part of the 9.89 mW. With every other
 pin held still, the registers' internal power is 2.46 mW in 2.0 against
 2.43 mW in 1.4, so the register count and cells did not move the figure.
+
+Why the tree doubled
+--------------------
+
+``make tree-trial`` (``flow/tree_trial.tcl``) builds the tree stage's tree
+alone on a scan stage's database, with the flow's tree settings and a skew
+limit of choice, takes the macros' clock entries off as the tree stage
+does, writes nothing back, and counts the ``clk`` buffers ahead of the
+register gates and behind them. It also gives the registers' clock arrival
+at SS on the placement's wire estimate. The trials ran on 2026-12-25 with
+the flow's 8 threads, on release 2.0's scan database (the current flow,
+which rebuilds 2.0's final DEF exactly), on release 1.4's (the rebuild of
+1.4 at 9240f8f, ``runs/rebuild-1.4.rst``, whose tree settings equal 2.0's)
+and on the derivative's (commit 376b46e). At the flow's limit of 15 ps each
+trial gave the tree stage's own count, 1,980 and 941 buffers::
+
+    make tree-trial [TREE_TRIAL_DB=<scan database>] [TREE_TRIAL_SKEW=60]
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement, skew limit
+     - Buffers ahead of the gates
+     - Buffers behind the gates (gates with one or more)
+     - Register arrival at SS, spread
+   * - 2.0, 15 ps (the flow's)
+     - 625
+     - 1,355 (1,211)
+     - 327.8 to 343.2 ps, 15.4 ps
+   * - 2.0, 60 ps
+     - 416
+     - 622 (503)
+     - 261.6 to 289.1 ps, 27.5 ps
+   * - 1.4, 15 ps (the flow's)
+     - 311
+     - 630 (522)
+     - 303.1 to 323.4 ps, 20.3 ps
+   * - 1.4, 60 ps
+     - 346
+     - 631 (522)
+     - 294.7 to 324.0 ps, 29.3 ps
+   * - ``vox-compact``, 15 ps (the flow's)
+     - 548
+     - 649 (498)
+     - 300.0 to 319.5 ps, 19.5 ps
+
+On 2.0's placement the builder met the 15 ps limit, and it did so by a
+buffer behind 1,211 of the 1,955 register gates on ``clk`` (about 700 more
+than on the other placements) and two or three more levels ahead of them:
+its registers' mean arrival is 337.6 ps, against 278.1 ps with the 60 ps
+limit. With a limit of
+60 ps the same placement gets a tree of 1.4's size (1,038 buffers) and a
+spread of 27.5 ps. On 1.4's placement and on the derivative's, the builder
+stopped near 20 ps at the 15 ps limit, with about 630 to 650 buffers behind
+the gates. 2.0's extra tree is therefore the price of reaching the skew
+limit, paid only where the builder found a way to reach it. It bought
+nothing at sign-off: routing and hold repair leave 2.0's ``vox`` at 39 ps
+of skew, the same as 1.4's (release runs signoff-9 and signoff-8). Why the
+builder reached the limit on 2.0's placement and not on the others is its
+own choice and was not traced further.
+
+Release 2.0's layouts stay as they are. A later layout that wants 1.4's
+tree would give the builder a limit it stops at; the derivative's tree is
+already near 1.4's in its gated part.
 
 Judging the derivative's tree
 -----------------------------
@@ -158,5 +222,5 @@ netlist, parasitics and activity, since sign-off's table gives one total
 per instance. The macros' own clock-pin power is in the macros' group and
 is not split here. The bad-input target was run on the 1.0 GHz folder
 only, and release 1.4's base layout was not run, since its clock power
-(7.9637 mW) equals the ECO's to 0.1 uW. Why the builder built a deeper
-tree on 2.0's placement was not analysed.
+(7.9637 mW) equals the ECO's to 0.1 uW. The tree trials count cells on
+the placement's wire estimate only; no trial was routed or signed off.
