@@ -343,7 +343,7 @@ severity, the fix now in the specification, and the testbench run
        and 59,500 um2 is not a fifth under 74,326 um2.
      - The north and south pins move as one group by a multiple of 0.192 um
        (43.776 um west, with the gap), and the die is 306.60 x 193.86 um
-       (59,438 um2, at most 59,461 um2 by the specification's limits).
+       (59,437 um2, at most 59,461 um2 by the specification's limits).
      - ``make lef-compare-compact`` on the derivative's LEF;
        ``make lef-compare-bad-west`` and ``make lef-compare-bad-grid``, which
        pass only when the comparison fails on a pin moved along the west
@@ -374,4 +374,5 @@ severity, the fix now in the specification, and the testbench run
        section Compact derivative). The integration notes restate the top's
        share.
      - sign-off's ``ir`` and ``make bist-ir`` on the derivative's final
-       layout in the release run; integration notes
+       layout in the release run (signoff-10: 0.89% on VDD and 0.65% on VSS
+       at most); integration notes

@@ -38,7 +38,7 @@ changes only its floorplan, its supply hookup and the block's views.
    * - What the top gets
      - ``vox-compact``
    * - Outline and LEF
-     - A die of 306.60 x 193.86 um (59,438 um2; ``vox``: 383.40 x
+     - A die of 306.60 x 193.86 um (59,437 um2; ``vox``: 383.40 x
        193.86 um), its own LEF (``build/vox-compact/views/vox.lef``).
        ``make lef-compare-compact`` holds it to release 1.4's LEF by the
        derivative's rule (section Hand-off views of the views document).
@@ -58,8 +58,8 @@ changes only its floorplan, its supply hookup and the block's views.
    * - IR share
      - The larger of the workload's and the BIST run's static drops is
        0.89% on VDD and 0.65% on VSS (``vox``: 1.28% and 1.42%), which
-       leaves the top 2.11% and 2.35% of the 3% per rail (development
-       sign-off compact-2 of commit 3ac61e6; ``runs/compact/ir.rst``).
+       leaves the top 2.11% and 2.35% of the 3% per rail (release run
+       signoff-10 of commit 376b46e; ``runs/release-2.1/ir-vox-compact.rst``).
    * - Timing views
      - The derivative's own Liberty, SDC, netlist and SPEF
        (``build/vox-compact/views/``). The clock latency at SS is 305 ps

@@ -77,6 +77,10 @@ Builds
        and the buffers behind them, macro gates and branches, register
        clock pins), and hold at FF per endpoint from the hold stage's view
        to sign-off's, with the offset split by its causes
+   * - ``make tree-trial``
+     - the clock tree stage's tree alone on a scan stage's database
+       (``TREE_TRIAL_DB``) at a skew limit of choice (``TREE_TRIAL_SKEW``),
+       counted by part; it writes no database
    * - ``make own-checks``, ``own-checks-base``, ``own-checks-grade``, ``own-checks-compact``
      - the project's own checks of a grade: the four-state check, the BIST
        start and group benches, scan shift through every chain, the BIST
@@ -97,9 +101,9 @@ Builds
      - each macro's clock gate on a routed layout at SS: distance from the
        macro's clock pin, clock advance and enable slack
    * - ``make tables``
-     - endpoints near failing by class, every mode at SS and FF, on both
-       routed layouts with their sign-off's parasitics, and the hold
-       buffers of both by class and cause
+     - endpoints near failing by class, every mode at SS and FF, on the
+       three routed layouts with their sign-off's parasitics, and the hold
+       buffers of each by class and cause
    * - ``make signoff``
      - the three levels to GDS, the 1.0 GHz sign-off beside the own checks
        of the 1.0 GHz and grade layouts, the grade's sign-off beside the
@@ -166,7 +170,7 @@ The two digests must equal those of the release run signoff-9:
 ``0d6226eb...`` for ``vox`` and ``2291a677...`` for ``vox-1100``
 (``runs/signoff-9.rst``). Release 2.1 changes no flow code that either
 layout runs through, so ``make gds grade-gds`` on release 2.1 gives the same
-two DEFs, and its release run shows that.
+two DEFs, as its release run signoff-10 showed.
 
 Releases
 --------
@@ -247,6 +251,43 @@ run records and the comment that heads the generated tables by class. The
   them is the 1.2 base, with the same final DEF.
 - a BIST acceptance bench whose clock period is a plusarg, so that it runs
   at 0.909 ns on the grade's netlist.
+
+Release 2.1
+~~~~~~~~~~~
+
+Release 2.1 records the release run signoff-10 on commit 376b46e
+(``runs/signoff-10.rst``): 261 minutes for all three levels, with at most
+22.7 GB of the machine's 47 GB in use (52% free). The commits after it add
+the tree trial (``make tree-trial``, which changes no layout), the run's
+record and tables, and documents. Release 2.0's two levels are unchanged:
+the release run rebuilt their final DEFs exactly and signed them off with
+the same figures. Against 2.0 it adds:
+
+- the compact derivative ``vox-compact``: the 1.0 GHz block's synthesized
+  netlist, shared by make, in a die of 306.60 x 193.86 um (59,437 um2, a
+  fifth under ``vox``'s), with the centre gap and the north and south pins
+  43.776 um west, the M8 and M9 mesh at half pitch, hold margins of 17 and
+  15 ps set from the measured offset, and macro taps within 120 um. It
+  signs off at setup +37.1 ps at SS, hold +14.1 ps at FF and 98.0 mW, with
+  drops of 0.89% and 0.65% at most, every macro clock 62.5 to 106.8 ps
+  ahead and no hold buffer at a macro input (the specification, section
+  Compact derivative; closure record ``runs/compact.rst``; tables in
+  ``runs/release-2.1/``).
+- settings of a level's outline (core width, macro openings, the pins'
+  shift), which the floorplan, utilization and pin checks read, each seen
+  to fail on the other level's figures; the derivative's LEF rule and its
+  two failing cases.
+- the project's measurements: the channel plan by opening (``make
+  channels``), the clock network's power by part (``make clock-power``),
+  the hold offset between the hold stage and sign-off (``make
+  hold-offset``), and the tree trial, which traces 2.0's doubled clock
+  tree to the builder meeting its skew limit on 2.0's placement.
+- the check that ``vox`` and ``vox-1100`` rebuild to release 2.0's final
+  DEFs, with its failing case, in ``make signoff``; a third level in ``make
+  signoff``, CI and ``make test``.
+- the documents: the specification's revision 2.1, the integration notes'
+  section on the derivative, the views, design review rows C1 to C4, the
+  test plan, and a README with a third column.
 
 Release 2.0
 ~~~~~~~~~~~

@@ -1047,7 +1047,7 @@ route stage's repair, only 26% of the 44,805 um2 of core that the macros
 leave, so most of the outline's width is channel (run record of the
 channels, release run signoff-9).
 
-Outline. The die is 306.60 x 193.86 um (59,438 um2, a fifth under the
+Outline. The die is 306.60 x 193.86 um (59,437 um2, a fifth under the
 1.0 GHz block's 74,326 um2) with a core of 302.28 x 189.54 um, 702 rows.
 It keeps the 1.0 GHz block's height, so the two 84 um macro rows and the
 heights of the west and east pins stay. No 2:1 outline of that area fits
@@ -1219,6 +1219,7 @@ derivative's closure):
        at a macro input
 
 The derivative signs off at setup +37.1 ps at SS, hold +14.1 ps at FF and
-98.0 mW, in 59,437 um2, and its larger drop leaves the top 2.11% on VDD
+98.0 mW, in 59,437 um2 (the release run signoff-10 of commit 376b46e, which
+rebuilt compact-2's final DEF exactly), and its larger drop leaves the top 2.11% on VDD
 and 2.35% on VSS. The price is the hold buffers: 842 against ``vox``'s
 293, for the 7 ps more of margin at FF.

@@ -11,8 +11,10 @@ layouts went through sign-off without ``--record``, as development runs:
 compact-1 and compact-2, the second from commit 3ac61e6, whose final DEF
 has the SHA-256 ``00262283...``; the runs before it were working changes of
 the settings on the flow of commit e08b6f7, as the run table says. Sign-off passed every item on both except
-``record``, which a run without ``--record`` fails. The release run of 2.1
-is to rebuild compact-2 exactly and sign it off with ``--record``.
+``record``, which a run without ``--record`` fails. The release run of 2.1,
+signoff-10 of commit 376b46e (``runs/signoff-10.rst``), rebuilt compact-2's
+final DEF exactly and signed it off with ``--record``, with the same figures
+and SIGNOFF PASS; its tables are in ``runs/release-2.1/``.
 
 Channel plan
 ------------

@@ -27,6 +27,20 @@ vox-1100,setup_slack_ns,0.02255
 vox-1100,synth_cells,59263
 vox-1100,timed_endpoints,112895
 vox-1100,wire_length_um,938136
+vox-compact,bench_bist_cycles,5126
+vox-compact,bench_cycles_per_point,32.162
+vox-compact,cell_area_um2,10964.6
+vox-compact,core_area_um2,57286.2
+vox-compact,die_area_um2,59437.5
+vox-compact,excepted_endpoints,0
+vox-compact,exceptions,3
+vox-compact,hold_slack_ns,0.014073
+vox-compact,period_ns,1
+vox-compact,power_mw,97.9822
+vox-compact,setup_slack_ns,0.037146
+vox-compact,synth_cells,59193
+vox-compact,timed_endpoints,112831
+vox-compact,wire_length_um,847116
 vox-eco,bench_bist_cycles,2566
 vox-eco,bench_cycles_per_point,32.162
 vox-eco,cell_area_um2,10975.2
