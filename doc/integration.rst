@@ -511,8 +511,11 @@ that, and real silicon was never affected.
      - Effect when asserted alone
    * - ``rst_n``
      - 8 ``clk`` cycles
-     - Clears the ``clk`` domain: datapath, settings banks (bank 0 active),
-       ``CTRL``, counters and BIST state. ``pt_ready`` and ``bev_valid`` are
+     - Clears every control register of the ``clk`` domain and every
+       ``clk``-side register of the register map except ``DBG_DATA0`` to
+       ``DBG_DATA3``, which it leaves as they are: datapath control,
+       settings banks (bank 0 active), ``CTRL``, counters, ``DBG_ADDR`` and
+       BIST state. ``pt_ready`` and ``bev_valid`` are
        low from the first edge that samples it. The AXI4-Lite slave keeps
        answering. ``ID`` and ``AXI_STATUS`` answer normally, with
        ``AXI_STATUS.CLK_RESET`` set, and every ``clk``-side register answers
@@ -593,9 +596,11 @@ edge of ``clk`` and high at the next. A top that doesn't use the pin ties it
 low. A start first drains the datapath, then clears it and clears
 ``CTRL.ENABLE``.
 
-Since release 1.2 the second copy reads 1 while ``rst_n`` is low, so the
-pin must be seen low at an edge that samples ``rst_n`` high: a rise at the
-last edge of the reset is ignored, and so is a level held through it.
+The second copy reads 1 while ``rst_n`` is low, so a rise at the last edge
+of the reset is ignored, and so is a level held through it. A pin sampled
+low at the last edge of ``rst_n`` and high at the first edge after it starts
+a run at the second edge after the reset (interface specification, section
+Memory BIST).
 
 ``bist_done`` rises at the end of the run and stays high until the next
 start or ``rst_n``. ``bist_fail`` is valid while ``bist_done`` is high and

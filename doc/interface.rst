@@ -143,8 +143,11 @@ Point format
 A point is taken when ``pt_valid`` and ``pt_ready`` are both high at a rising
 edge of ``clk``. ``pt_ready`` is low after the first edge of ``rst_n`` (see
 `Resets`_ for a point offered at that edge), while the datapath enable
-(``CTRL.ENABLE``) is clear, while BIST drains or runs, and in the two cycles
-after each accepted point, so at most one point is taken every three cycles.
+(``CTRL.ENABLE``) is clear, while BIST drains or runs, in the two cycles
+after each accepted point, so at most one point is taken every three cycles,
+and while binning holds two points whose sector requests are not yet
+answered (specification, section Sector window). The source may withdraw
+``pt_valid`` or change ``pt_data`` before the point is taken.
 
 .. list-table::
    :header-rows: 1
@@ -171,8 +174,9 @@ after each accepted point, so at most one point is taken every three cycles.
      - reserved
      - Ignored.
 
-Points must arrive in scan order: the column never decreases except where it
-wraps from 4,095 to 0.
+Points must arrive in scan order. Columns may be skipped. Apart from the
+wrap from 4,095 to 0, the column never steps back; a step back other than
+the wrap is input that the block does not have to handle.
 
 Scatter beat
 ------------
@@ -296,7 +300,10 @@ Control and status
      - ``BANK_STATUS``
      - RO
      - [0] active bank; [1] commit pending; [2] bank 0 busy; [3] bank 1 busy;
-       [11:8] weight set 3 to 0 busy; [16] datapath idle (no point in binning, every slot empty, encoder and scatter idle); [17] input idle (every point taken has been written to its slot or dropped).
+       [11:8] weight set 3 to 0 busy; [16] datapath idle (no point in
+       binning, every slot empty, encoder and scatter idle, and every beat
+       taken at the east port); [17] input idle (every point taken has been
+       written to its slot or dropped).
    * - 0x0024
      - ``BIST_STATUS``
      - RO
@@ -332,12 +339,15 @@ Control and status
    * - 0x0044 to 0x0050
      - ``DBG_DATA0`` to ``DBG_DATA3``
      - RW
-     - The 128-bit debug word, bits 31:0 in ``DBG_DATA0``.
+     - The 128-bit debug word, bits 31:0 in ``DBG_DATA0``. ``rst_n`` leaves
+       the four words as they are. After power-up they are undefined until
+       they are written or loaded by ``DBG_CMD`` = 1.
    * - 0x0054
      - ``DBG_CMD``
      - WO
      - 1: read the addressed word into ``DBG_DATA``; 2: write ``DBG_DATA`` to
-       the addressed word. Other values do nothing and answer OKAY.
+       the addressed word. Other values do nothing, and are answered as 1
+       and 2 are.
 
 The four counters are 32 bits, wrap at 2^32, and are cleared by ``rst_n`` and
 at the start of BIST.
@@ -388,7 +398,9 @@ BIST, whichever comes first. So one revolution, and therefore one NPU frame,
 always uses one bank and one weight set.
 
 A bank is busy while it is active, while it is pending, or while any sector
-that opened with it is still filling, waiting, encoding or scattering. A weight
+that opened with it is still filling, waiting, encoding or scattering. A
+sector's scattering ends once scatter has made its last beat, although up to
+three of those beats may still wait at the east port. A weight
 set is busy while a busy bank names it in ``WSET``. Writes to a busy bank, or
 to a busy weight set through its window, answer SLVERR and change nothing.
 Reads are always allowed. After ``rst_n`` bank 0 is active and nothing is
@@ -521,7 +533,7 @@ Memory BIST
 -----------
 
 A rising edge of ``bist_start``, or a write of 1 to ``BIST_CTRL.START``, starts
-BIST unless it is already running. BIST first drains the datapath:
+BIST unless ``BIST_STATUS.RUNNING`` is set. BIST first drains the datapath:
 ``pt_ready`` falls, a beat already offered on the east port is held until it
 is taken, no new beat is offered, and an AXI access that the ``clk`` side
 already carries out completes. Then the sector window, the encoder and the
@@ -562,8 +574,8 @@ window are lost, so BIST is run at start-up or between frames.
 
 ``bist_start`` is sampled by ``clk``, and a rise is seen when one sample is
 low and the next is high, so a pulse of one ``clk`` cycle is enough. The run
-starts at the edge after the one that samples the pin high, unless BIST
-already runs or that edge samples ``rst_n`` low. A rise is also ignored when
+starts at the edge after the one that samples the pin high, unless
+``RUNNING`` is set or that edge samples ``rst_n`` low. A rise is also ignored when
 the edge that samples the pin high samples ``rst_n`` low. So a pulse during
 ``rst_n`` starts nothing, and neither does a level that is high at the end of
 ``rst_n``, whenever it rose. A pin sampled low at the last edge of ``rst_n``
@@ -575,10 +587,12 @@ start, one to drain, 2,560 for March C- on each group in turn (ten
 operations a word over 256 addresses) and four until the last compare shows
 in the fail bits. Counted from the edge that samples ``bist_start`` high,
 group 0's macros see their requests at edges 4 to 2,563 and group 1's at
-edges 2,564 to 5,123. A start that arrives while either group runs is
-ignored, and an ``rst_n`` during a run ends it: ``BIST_STATUS``,
-``BIST_FAIL`` and ``BIST_CYCLES`` then read 0, and no macro sees a request
-until the next start. Draining
+edges 2,564 to 5,123. A start from the pin or from ``BIST_CTRL`` that
+arrives while ``RUNNING`` is set, the drain included, is ignored, and
+``BIST_CTRL`` then answers SLVERR. An ``rst_n`` during a run ends it:
+``BIST_STATUS``, ``BIST_FAIL`` and ``BIST_CYCLES`` then read 0, and no macro
+sees a request until the next start. An ``rst_n`` during the drain, before
+March C- begins, leaves the macros as they were. Draining
 adds the time that the NPU takes to accept a beat already offered, so the
 specification's limit of 8,000 cycles holds only while ``bev_ready`` is
 raised.
@@ -799,8 +813,11 @@ Resets
      - Effect
    * - ``rst_n``
      - 8 ``clk`` cycles
-     - Clears the whole ``clk`` domain: datapath, settings banks (to zero,
-       bank 0 active), ``CTRL``, counters, BIST state. ``pt_ready`` and
+     - Clears every control register of the ``clk`` domain and every
+       ``clk``-side register of the register map except ``DBG_DATA0`` to
+       ``DBG_DATA3``, which it leaves as they are: datapath control,
+       settings banks (to zero, bank 0 active), ``CTRL``, counters,
+       ``DBG_ADDR``, BIST state. ``pt_ready`` and
        ``bev_valid`` fall at the first edge that samples it. ``pt_ready`` can
        still be high at that edge, and a point taken there is dropped: it is
        neither binned nor counted in ``POINTS``. An AXI access to a

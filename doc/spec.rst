@@ -42,12 +42,12 @@ lasts 4 x 12,207 = 48,828 cycles.
    * - encoder, ``ENC_LANES`` = 16
      - 1,024 x 512 MACs
      - 32,768
-   * - scatter, one beat a cycle
-     - at most 256 bins x 4 cells x 8 beats
-     - 8,192
+   * - scatter, one beat a cycle and 16 cycles before each occupied bin
+     - at most 256 bins x (4 cells x 8 beats + 16)
+     - 12,288
    * - encoder and scatter in series
      -
-     - 40,960 (84% of 48,828)
+     - 45,056 (92% of 48,828)
 
 The encoder runs ``ENC_LANES / 4`` points at a time and spends 128 cycles on a
 batch, so a sector of n points takes 128 x ceil(n / (``ENC_LANES`` / 4))
@@ -64,27 +64,34 @@ cycles. For a full sector of 1,024 points:
    * - 12
      - 3
      - 43,776
-     - 51,968
-     - 106%
+     - 56,064
+     - 115%
    * - 16
      - 4
      - 32,768
-     - 40,960
-     - 84%
+     - 45,056
+     - 92%
    * - 20
      - 5
      - 26,240
-     - 34,432
-     - 71%
+     - 38,528
+     - 79%
    * - 24
      - 6
      - 21,888
-     - 30,080
-     - 62%
+     - 34,176
+     - 70%
 
 At 12 lanes the encoder and scatter miss the sector budget, so 16 is the
 smallest count that sustains full density. The testbench measures the sustained rate as
-``FIGURE cycles_per_point``; the specification's limit is 47.6.
+``FIGURE cycles_per_point``; the specification's limit is 47.6. A stream of
+full sectors with every bin occupied and every cell in the grid takes about
+44 cycles a point.
+
+The time from a point's take to its sector request and its write, from a
+close to the encoder's start, and from the encoder's end to the first beat is
+free beyond the figures given here. Software waits on the bits of
+``BANK_STATUS``.
 
 Binning
 -------
@@ -147,10 +154,10 @@ sector lo and lo + 1.
 Every point, dropped or not, makes a sector request with its sector s and its
 raw column c. The window then acts in this order:
 
-1. Close: while a sector f is filling and c has passed its end by the largest
-   lag, that is ((c - (4f + 4 + L)) mod 4096) < 2048 with L the ``MAX_LAG`` of
-   f's bank (at most 4), f is closed. Filling sectors are tested and closed
-   oldest first.
+1. Close: c has passed the end of a filling sector f by the largest lag when
+   ((c - (4f + 4 + L)) mod 4096) < 2048, with L the ``MAX_LAG`` of f's bank
+   (at most 4). Each filling sector is tested, oldest first, and closed if c
+   has passed its end.
 2. If s is filling, the point goes to its slot.
 3. If s lies up to 511 sectors behind the newest sector opened ((newest - s)
    mod 1024 < 512), the point is late.
@@ -159,13 +166,26 @@ raw column c. The window then acts in this order:
    every sector, sector 0 and sector 1,023 included. A sector in between
    closes as soon as it has opened, before the next one opens. A third filling
    sector forces the oldest to close first, and so does a filling sector in
-   the slot next in turn. An opening waits for an EMPTY slot, with
-   ``pt_ready`` low meanwhile.
+   the slot next in turn. An opening waits for an EMPTY slot. Meanwhile
+   binning takes one more point, and then holds ``pt_ready`` low until the
+   opening is made.
+
+The window takes one action a cycle. It answers a request only after the
+closes and openings that the request needs, only after a pending ``FLUSH``
+or rise of ``CTRL.ENABLE`` has closed the filling sectors, and, for an
+opening, only once the slot is EMPTY. Binning holds at most two taken points
+whose requests are not yet answered, and holds ``pt_ready`` low while it
+holds two. No point is lost or reordered.
 
 After ``rst_n``, after BIST and after ``CTRL.ENABLE`` rises, no sector has
 opened yet, and the first request opens s at once. A write to ``FLUSH`` closes
 every filling sector, oldest first; the history is kept, so later points for those sectors
-are late. Clearing ``CTRL.ENABLE`` leaves filling sectors as they are. A rise
+are late. A ``FLUSH`` acts when it reaches the window, which may be between
+two openings of one request that opens many sectors; the sectors that the
+request still has to open, its own included, then open after the ``FLUSH``
+and stay filling. A point still in binning is late if the ``FLUSH`` closed
+its sector, so software waits for ``BANK_STATUS`` input idle before it
+writes ``FLUSH``. Clearing ``CTRL.ENABLE`` leaves filling sectors as they are. A rise
 of ``CTRL.ENABLE`` first closes every filling sector, as ``FLUSH`` does, and
 then forgets the history.
 
@@ -259,6 +279,13 @@ For bin = 4 ring + slice:
 6. For each of the four cells that lies in the grid (row and column 0 to 511),
    in the order 00, 01, 10, 11, eight beats go out: beat g carries channels 8g
    to 8g + 7, each as the 16-bit value w_ij * pool[bin][ch].
+
+Scatter handles one bin at a time. It spends one cycle to find the bin (and
+one more for each aligned group of 16 bins with none set that it passes),
+fifteen on steps 1 to 5, which share one multiplier, and then sends the
+bin's beats, one a cycle while ``bev_ready`` is high. So an occupied bin
+takes 16 cycles before its first beat, and a bin whose four cells all lie
+outside the grid takes the same 16 cycles and sends no beat.
 
 When the sector is 1,023, the last beat carries ``bev_last``. If it has no
 beat, one zero beat with tag 0 and ``bev_last`` goes out.
@@ -411,8 +438,10 @@ saturated at four, which stayed unknown from an unknown start and then left
 every ``clk``-side access unanswered when ``rst_n`` ended in the same cycle
 as ``axi_rst_n`` or after it.
 
-Every other register of a domain is cleared at the first edge of its reset.
-The outcome of each request in flight is given in the interface
+At the first edge of a domain's reset, every other control register of the
+domain is cleared, and so is every register of the register map except
+``DBG_DATA0`` to ``DBG_DATA3``, which keep their value. The datapath's data
+registers are not reset. The outcome of each request in flight is given in the interface
 specification, section Resets.
 
 Of the two samples of the ``bist_start`` pin, the first is not reset and the

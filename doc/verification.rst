@@ -98,10 +98,8 @@ bits 63:60:
      - END
      - Last operation. Every beat of the case must have been taken.
 
-DRAIN waits for input idle first because ``FLUSH`` acts on the sector window
-at once: a point still in the binning pipeline would otherwise find its
-sector closed and be counted in ``DROP_LATE``, while the model counts it where
-it belongs.
+DRAIN waits for input idle before it writes ``FLUSH``, as the specification
+requires (section Sector window).
 
 ``beats.hex`` holds the expected beats in order, one per line as 40 hex
 digits: ``bev_last`` in bit 152, ``bev_tag`` in bits 151:128 and
