@@ -460,7 +460,8 @@ release-2.0-defs-bad:
 # grade's, the 1.0 GHz block's power tables, BIST power and BIST-activity IR,
 # gate table and views, and the derivative's own checks; beside the
 # derivative's, the grade's. The derivative's follow, then the tables by
-# class of the three routed layouts. Each sign-off records its main figures
+# class of the three routed layouts, their paths between the clock domains
+# with the report's failing case, and their hold buffers by cause. Each sign-off records its main figures
 # in runs/signoff.csv, to be committed with it. The runs have no
 # prerequisites of their own, so that only one make at a time looks at the
 # stages' input hashes.
@@ -624,6 +625,10 @@ tables-compact:
 	$(MAKE) --no-print-directory -j 6 gap GAP_DIR=build/gap/vox-compact GAP_DEF=$(COMPACT_FINAL)/vox.def \
 	    GAP_SPEF_DIR=build/signoff/vox-compact/parasitics GAP_TITLE="The compact derivative's routed layout"
 tables: tables-base tables-grade tables-compact
+	$(MAKE) --no-print-directory crossings-vox
+	$(MAKE) --no-print-directory crossings-vox-1100
+	$(MAKE) --no-print-directory crossings-vox-compact
+	$(MAKE) --no-print-directory crossings-bad
 	$(MAKE) --no-print-directory hold-causes
 	$(MAKE) --no-print-directory hold-causes HOLD_CAUSES_FLOW=$(GRADE_FLOW) HOLD_CAUSES_GRADE=$(GRADE) HOLD_CAUSES_DIR=$(GRADE_DIR)/checks/hold
 	$(MAKE) --no-print-directory hold-causes HOLD_CAUSES_FLOW=$(COMPACT_FLOW) HOLD_CAUSES_SETTINGS=$(COMPACT_SETTINGS) HOLD_CAUSES_DIR=$(COMPACT_DIR)/checks/hold
@@ -742,3 +747,4 @@ include mk/clock_power.mk
 include mk/hold_offset.mk
 include mk/channels.mk
 include mk/tree_trial.mk
+include mk/crossings.mk

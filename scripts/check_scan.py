@@ -13,6 +13,7 @@ OUTPUT_PINS = {"Q", "QN", "Y", "CON", "SN", "GCLK", "H", "L"}
 
 # Cells a chain may pass through: the pin it comes from, and whether it inverts
 FLOP = re.compile(r"^SDFH")
+AXI = re.compile(r"^u_axi[./]")
 PASS_THROUGH = [
     (re.compile(r"^(BUF|HB)"), "A", False),
     (re.compile(r"^(CK)?INV"), "A", True),
@@ -22,10 +23,11 @@ PASS_THROUGH = [
 
 def trace(port, masters, drivers, net_of):
     """Follows a chain back from its scan_out port to a scan_in port through
-    the SI pins. Returns the scan_in port and the chain's flops, latches and
-    inversions, or raises ValueError where the chain breaks."""
+    the SI pins. Returns the scan_in port and the chain's flops (from
+    scan_out back), latches (each with the number of flops between it and
+    scan_out) and inversions, or raises ValueError where the chain breaks."""
     flops = []
-    latches = 0
+    latches = []
     inversions = 0
     net = net_of.get(("PIN", port))
     seen = set()
@@ -49,7 +51,8 @@ def trace(port, masters, drivers, net_of):
             continue
         for pattern, pin, inverts in PASS_THROUGH:
             if pattern.match(master):
-                latches += pin == "D"
+                if pin == "D":
+                    latches.append((instance, len(flops)))
                 inversions += inverts
                 net = net_of.get((instance, pin))
                 break
@@ -94,7 +97,12 @@ def main():
         if not flops:
             failures.append(f"chain {index}: holds no flop")
         chains[index] = (flops, latches, inversions)
-        print(f"chain {index:2}: {len(flops)} flops, {latches} lockup latches, {'inverting' if inversions % 2 else 'not inverting'}")
+        print(f"chain {index:2}: {len(flops)} flops, {len(latches)} lockup latches, {'inverting' if inversions % 2 else 'not inverting'}")
+        for latch, after in latches:
+            before = flops[after:]
+            behind = flops[:after]
+            print(f"chain {index:2}: {latch} after {len(before)} flops from {start} ({sum(1 for flop in before if AXI.match(flop))} of u_axi), "
+                  f"before {len(behind)} ({sum(1 for flop in behind if AXI.match(flop))} of u_axi)")
 
     scan_flops = {name for name, master in masters.items() if FLOP.match(master)}
     chained = [flop for flops, _, _ in chains.values() for flop in flops]
@@ -115,6 +123,31 @@ def main():
         with open(args.plusargs, "w") as handle:
             for index, (flops, _, inversions) in sorted(chains.items()):
                 handle.write(f"+length_{index}={len(flops)} +invert_{index}={inversions % 2}\n")
+
+    # The buffer tree behind scan_en: buffers and inverters in its fanout,
+    # and the largest number of them between the port and a load
+    level = {net_of.get(("PIN", "scan_en"))}
+    if None in level:
+        print("SCAN CHECK UNREADABLE: no port scan_en")
+        return 2
+    buffers = 0
+    depth = 0
+    seen = set(level)
+    while True:
+        following = set()
+        for net in level:
+            for instance, pin in nets[net]:
+                if instance != "PIN" and pin == "A" and any(pattern.match(masters[instance]) for pattern, _, _ in PASS_THROUGH[:2]):
+                    buffers += 1
+                    output = net_of.get((instance, "Y"))
+                    if output is not None and output not in seen:
+                        seen.add(output)
+                        following.add(output)
+        if not following:
+            break
+        depth += 1
+        level = following
+    print(f"scan_en: {buffers} buffers and inverters, at most {depth} between the port and a load")
 
     for failure in failures:
         print(f"FAIL {failure}")
