@@ -295,7 +295,7 @@ the 500 ps, half a ``clk`` cycle, comes from the specification's sign-off
 limits without a stated reason. In ``shift`` every budget is 4,000 ps of the
 10,000 ps period, inputs and outputs alike, from the same limits. Note that
 ``scan_in`` is timed on ``clk`` even where its chain starts with
-``axi_clk`` flops (chain 9). In ``shift`` the two clocks are the same, and in
+``axi_clk`` flops (the chain with the lockup latch). In ``shift`` the two clocks are the same, and in
 ``func`` that path is timed as a crossing.
 
 The budgets count from the mean clock arrival at the block's registers, not

@@ -21,7 +21,9 @@ the release run of 1.3, and those of release 1.4 name signoff-8, its
 release run, which measured the unchanged 1.0 GHz block again. Figures of
 release 2.0 name signoff-9, its release run from a clean checkout of
 commit 03b4d3c. Figures of the compact derivative name the run that made
-them.
+them. Figures of the three layouts of release 2.1 name its release run
+signoff-10, or the run record crossings-2.1, which measured the same
+layouts again for the paths between the domains and the scan chains.
 
 Compact derivative (release 2.1)
 --------------------------------
@@ -389,91 +391,112 @@ Clocks). The top must guarantee:
 
 - One root for both clocks, a ratio of exactly two and a duty cycle of 50%.
 - Rising edges that reach the two pins together. The constraints take no
-  offset between them, so any offset comes out of the crossing slack in the
-  table below, where the hold slack at the fast corner (36.4 ps from
-  ``clk`` to ``axi_clk``, 41.3 ps the other way) is the smaller figure. The
-  offset at the pins must stay well below that, and the top's own flat
-  timing must show it.
+  offset between them, so any offset comes out of the slack of the paths
+  between the domains, given below with the offset that it allows. The
+  top's own flat timing must show it.
 - Jitter that fits the 30 ps setup and 8 ps hold uncertainty the block was
   timed with.
 - Edges at the pins no slower than a ``BUFx2_ASAP7_75t_R`` gives, which the
-  constraints assume at every input (a rising edge of up to 17.7 ps at the
-  ``clk`` pin at the slow corner in signoff-4).
+  constraints assume at every input.
 - Both clocks running during either reset, because each reset is registered
   into the other domain.
 - In scan shift, both pins driven with the same 100 MHz clock, in phase.
 
-The block's own tree adds the latency below. The port budgets count from
-the clock edge as the block's registers see it (see Constraints, section
-Port budgets), so the top's registers that face the block should see the
-edge at about the same time.
+The figures below come from the layouts of release 2.1, whose final DEFs
+the release run signoff-10 built and which were built again, to the same
+digests, for the record of the paths between the domains (run record
+crossings-2.1). Sign-off's timing of those layouts gave the same slack and
+the same timed endpoints as in signoff-10. The mean arrivals, the skew and
+the transition are sign-off's figures. The distances of the port registers
+from the mean and the slacks come from ``make crossings``, which times each
+layout on sign-off's parasitics, one corner a session.
+
+The block's own tree adds the latency below: the mean clock arrival at the
+registers, macros aside, as sign-off measures it for the port budgets. The
+port budgets count from that mean (see Constraints, section Port budgets),
+so the top's registers that face the block should see the edge at about the
+same time.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
-     - SS
-     - TT
-     - FF
-     - Run
-   * - Mean arrival at the ``clk`` registers
-     - 288.3 ps
-     - 219.5 ps
-     - 181.9 ps
-     - signoff-4
-   * - Mean arrival at the ``axi_clk`` registers
-     - 290.9 ps
-     - 223.5 ps
-     - 184.7 ps
-     - signoff-4
-   * - Clock latency, the sign-off figure
-     - 290.9 ps
-     -
-     -
-     - signoff-4
-   * - Port registers from the mean, ``clk`` and ``axi_clk``
-     - 22.3 ps, 2.3 ps
-     - 18.4 ps, 1.9 ps
-     - 16.1 ps, 2.6 ps
-     - signoff-4
+   * - Mean arrival at SS, TT, FF
+     - ``vox``
+     - ``vox-1100``
+     - ``vox-compact``
+   * - ``clk`` registers
+     - 314.8, 242.4, 203.1 ps
+     - 302.2, 232.9, 194.9 ps
+     - 305.4, 232.5, 193.7 ps
+   * - ``axi_clk`` registers
+     - 321.4, 245.8, 202.0 ps
+     - 301.4, 229.0, 187.1 ps
+     - 297.3, 227.0, 186.1 ps
+   * - Skew between the registers; largest transition at a register's
+       clock pin, TT
+     - 38.8 ps; 30.4 ps
+     - 37.4 ps; 25.2 ps
+     - 34.4 ps; 35.5 ps
+   * - Port registers from the mean, ``clk`` and ``axi_clk``, SS
+     - 21.2 ps, 4.1 ps
+     - 23.2 ps, 2.1 ps
+     - 15.8 ps, 2.8 ps
+   * - The same at FF
+     - 16.4 ps, 2.6 ps
+     - 12.0 ps, 2.1 ps
+     - 10.2 ps, 3.0 ps
 
-The same run gives 38.2 ps of skew between the registers, and a worst
-transition of 34.2 ps at a register's clock pin at TT.
+Sign-off's clock latency figure is the larger of the two means at SS.
+Its own port register figure is 21.2, 23.2 and 16.8 ps on the three
+layouts; ``make crossings`` measures the last two rows at SS and FF only.
 
-Slack of the paths between the domains, functional mode:
+Slack of the paths between the domains in the functional mode: the worst
+path from a register of the register block ``u_regs`` (``clk``) to one of
+the AXI4-Lite slave ``u_axi`` (``axi_clk``) and back, setup at SS and hold
+at FF, and the scan path through the lockup latch into a ``clk`` flop's
+scan input, which the functional mode times although the flop does not
+take its scan input there:
 
 .. list-table::
    :header-rows: 1
 
-   * - Direction
-     - Setup slack, SS
-     - Hold slack, FF
-     - Run
-   * - ``axi_clk`` to ``clk``
-     - at least +147.5 ps
-     - +41.3 ps
-     - signoff-4
-   * - ``clk`` to ``axi_clk``
-     - +309.5 ps
-     - +36.4 ps
-     - signoff-4
+   * - Path
+     - ``vox``
+     - ``vox-1100``
+     - ``vox-compact``
+   * - ``u_regs`` to ``u_axi``, setup at SS
+     - +352.8 ps
+     - +295.4 ps
+     - +337.7 ps
+   * - ``u_regs`` to ``u_axi``, hold at FF
+     - +62.1 ps
+     - +60.2 ps
+     - +48.7 ps
+   * - ``u_axi`` to ``u_regs``, setup at SS
+     - +211.2 ps
+     - +239.4 ps
+     - +230.6 ps
+   * - ``u_axi`` to ``u_regs``, hold at FF
+     - +32.8 ps
+     - +24.0 ps
+     - +28.5 ps
+   * - Lockup latch to a ``clk`` flop, hold at FF
+     - +15.3 ps
+     - +10.3 ps
+     - +28.1 ps
 
-Sign-off's timing keeps only the worst path into each endpoint, and the
-table gives the worst of those that run from a register of one domain to a
-register of the other. Where an endpoint's worst path comes from elsewhere,
-its crossing path is hidden, but has at least as much slack. For hold, each
-such endpoint either has more slack than its row shows or has no register
-of the other domain behind it, so the hold figures are exact. For setup,
-the worst path into ``u_regs.state[0]`` comes from ``rst_n`` with
-+147.5 ps, and the path from ``axi_clk`` into that register is only known
-to be no worse. The worst crossing path that sign-off lists from
-``axi_clk`` to ``clk`` has +375.6 ps, into ``u_regs.cmd_wdata[31]``.
+No other pair of registers between the domains has less slack: from any
+``clk`` register to any ``axi_clk`` register the worst paths are those of
+the first two rows, and from any ``axi_clk`` register to any ``clk``
+register they are those of the third row at SS and of the last row at FF.
 
 If ``axi_clk`` reaches its pin later than ``clk``, the hold slack from
-``clk`` to ``axi_clk`` shrinks by the offset, and if it comes earlier, the
-hold slack the other way shrinks. The scan path through the lockup latch
-into the ``clk`` flops has +44.7 ps of hold at FF in the functional mode's
-timing (signoff-4) and behaves like the first row.
+``clk`` to ``axi_clk`` shrinks by the offset; if it comes earlier, the hold
+slack from ``axi_clk`` to ``clk`` shrinks. Setup has at least 211 ps either
+way. So the top may let ``axi_clk`` arrive at most 15.3 ps before ``clk``
+and 62.1 ps after it on ``vox``, 10.3 ps before and 60.2 ps after on
+``vox-1100``, and 28.1 ps before and 48.7 ps after on ``vox-compact``,
+less the margin that it keeps for itself.
 
 Port timing
 -----------
@@ -546,7 +569,8 @@ flight is given in the interface specification, section Resets.
 Scan
 ----
 
-Scan has 16 chains of 855 or 856 flops each (signoff-4). The chains start
+Scan has 16 chains, of 861 or 862 flops each on ``vox`` and ``vox-1100``
+and of 860 or 861 on ``vox-compact``. The chains start
 at ``scan_in[i]`` and end at ``scan_out[i]``, each behind a buffer at its
 pin. Every flop in a chain is a scan flop with an inverting output, so a
 bit is inverted once for every flop it passes. The lockup latch is not
@@ -554,16 +578,21 @@ inverting.
 
 The chains are stitched by location after the first placement, and
 stitched again once the clock tree is built, in the tree's order, so that
-neighbours in a chain mostly hang on one leaf of the tree (11,559 of 13,676
-links in signoff-4). The order of the flops in a chain is therefore set at
+neighbours in a chain mostly hang on one leaf of the tree (11,589 of
+13,767 links on ``vox``, 11,406 of 13,769 on ``vox-1100`` and 11,574 of
+13,753 on ``vox-compact``). The order of the flops in a chain is therefore set at
 the clock tree stage and can change with every build. The listing that the
 scan stage writes after placement no longer gives the final order. The
 pattern generator must take the order from the final netlist, by tracing
 each chain from ``scan_out[i]`` back through the scan inputs, as
 ``scripts/check_scan.py`` does for the scan shift simulation.
 
-Chain 9 holds the 93 ``axi_clk`` flops first, then the lockup latch
-(``scan_lockup_9``), then 763 ``clk`` flops (signoff-4). The latch is
+One chain holds every ``axi_clk`` flop first, then the lockup latch, then
+``clk`` flops. On ``vox`` it is chain 7, with the 93 flops of the AXI4-Lite
+slave, ``scan_lockup_7`` and 769 ``clk`` flops. On ``vox-1100`` and
+``vox-compact`` it is chain 9, with those 93 and two spare flops on
+``axi_clk``, ``scan_lockup_9``, and 767 and 765 ``clk`` flops. Which chain
+it is can change with the build, as the order does. The latch is
 transparent while ``axi_clk`` is low, so the ``clk`` flop behind it can't
 catch a bit early, provided the two clocks run in phase during shift.
 
@@ -576,8 +605,9 @@ don't disturb the shift. Capture is a functional cycle with ``scan_en``
 low, and the functional mode's timing covers it.
 
 ``scan_en`` drives the scan enable of every flop and the test enable of
-every clock gate through a buffer tree of four levels (293 buffers in
-signoff-4). Sign-off times its change in the ``shift`` mode, as an input
+every clock gate through a tree of buffers and inverters (``vox``: 2,445,
+at most 15 between the pin and a load; ``vox-1100``: 725, 14;
+``vox-compact``: 1,628, 14). Sign-off times its change in the ``shift`` mode, as an input
 with a 4,000 ps budget (see Constraints, section Case analysis). The test
 program must therefore change it within 4,000 ps after a clock edge and
 leave at least one shift period, 10,000 ps, from that edge to the next
@@ -791,46 +821,49 @@ estimate at SS and FF.
 Figures and how far they hold
 -----------------------------
 
+The figures of the layouts delivered in release 2.1, from its release run
+signoff-10 (the die and core are fixed by each level's floorplan):
+
 .. list-table::
    :header-rows: 1
-   :widths: 32 26 14 28
+   :widths: 28 20 20 20 12
 
    * - Figure
-     - Value
-     - Run
+     - ``vox``
+     - ``vox-1100``
+     - ``vox-compact``
      - Basis
-   * - Die, core
-     - 383.40 x 193.86 um, 379.08 x 189.54 um
-     - freeze
-     - fixed at RTL freeze
+   * - Die; core
+     - 383.40 x 193.86 um; 379.08 x 189.54 um
+     - the same
+     - 306.60 x 193.86 um; 302.24 x 189.54 um
+     - floorplan
    * - Cells after synthesis
-     - 59,437
-     - signoff-6
+     - 59,193
+     - 59,263
+     - 59,193, ``vox``'s netlist
      - counted, changes a little with each synthesis
-   * - Cells after synthesis of the patched RTL
-     - 59,107
-     - signoff-6
+   * - Spare cells
+     - 703
+     - 703
+     - 684
      - counted
-   * - Cells in the final layout (no fill, taps or macros)
-     - 69,291, of them 703 spares
-     - signoff-6
-     - counted, the same before and after the ECO
-   * - Cell area, utilization (fill excluded)
-     - 10,975 um2, 53.4%
-     - signoff-6
+   * - Standard-cell area; utilization of the core, macros included and
+       fill left out
+     - 11,191.7 um2, 53.66%
+     - 11,265.9 um2, 53.76%
+     - 10,964.6 um2, 66.9%
      - measured on the final layout
-   * - Worst setup slack (func and bist, SS)
-     - +35.4 ps (base +35.8 ps)
-     - signoff-6
+   * - Worst setup slack at SS, ``func`` and ``bist``; ``shift``
+     - +33.1 ps; +4,736.4 ps
+     - +22.6 ps; +4,613.1 ps
+     - +37.1 ps; +4,704.0 ps
      - paths through the SRAMs are estimates
-   * - Worst hold slack (FF, every mode)
-     - +10.1 ps
-     - signoff-6
+   * - Worst hold slack at FF, every mode
+     - +5.4 ps
+     - +5.9 ps
+     - +14.1 ps
      - as above
-   * - Mean clock arrival at the registers, SS (``clk``, ``axi_clk``)
-     - 291.3 ps, 301.8 ps
-     - signoff-6
-     - 288.3 ps and 290.9 ps in signoff-4, as in the tables above
 
 The power and IR figures under Power are estimates. The macros' power
 is only what their typical-only view and the specification's 4 mW and 2 mW
@@ -840,14 +873,6 @@ corner with ideal supplies at the M9 pins, as above. The synthesized cell
 counts stand against the specification's planned 50,000, and the layout
 adds hold, clock and scan buffers to them, and taps and fill.
 
-The block is signed off. The release run signoff-6 rebuilt it from a clean
-checkout of commit 939433e and gave SIGNOFF PASS for both configurations,
-the base layout with its spares (``signoff/vox.toml``) and the metal-only
-ECO's layout (``signoff/vox_eco.toml``, with the frozen check against the
-base, base layers included). The project's own checks in the same run
-passed on the ECO's layout: the extended four-state check after reset, the
-BIST start case (and its failure on the 1.1 RTL), the scan shift simulation
-through every chain, the BIST acceptance on the patched RTL and on the ECO's
-netlist, and the scan, SLVT, utilization and pin checks. The other tables
-of these notes name the run they come from; those from signoff-4 were not
-measured again.
+Each of the three layouts is signed off: signoff-10 rebuilt them from a
+clean checkout of commit 376b46e and gave SIGNOFF PASS for each, with the
+project's own checks passing on each (run record signoff-10).
