@@ -102,7 +102,9 @@ Builds
        macro's clock pin, clock advance and enable slack
    * - ``make tables``
      - endpoints near failing by class, every mode at SS and FF, on the
-       three routed layouts with their sign-off's parasitics, and the hold
+       three routed layouts with their sign-off's parasitics, the paths
+       between the clock domains and the clock arrival of each (``make
+       crossings-LEVEL``, with the report's failing case), and the hold
        buffers of each by class and cause
    * - ``make signoff``
      - the three levels to GDS, the 1.0 GHz sign-off beside the own checks
