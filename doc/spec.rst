@@ -280,12 +280,17 @@ For bin = 4 ring + slice:
    in the order 00, 01, 10, 11, eight beats go out: beat g carries channels 8g
    to 8g + 7, each as the 16-bit value w_ij * pool[bin][ch].
 
-Scatter handles one bin at a time. It spends one cycle to find the bin (and
-one more for each aligned group of 16 bins with none set that it passes),
-fifteen on steps 1 to 5, which share one multiplier, and then sends the
-bin's beats, one a cycle while ``bev_ready`` is high. So an occupied bin
-takes 16 cycles before its first beat, and a bin whose four cells all lie
-outside the grid takes the same 16 cycles and sends no beat.
+Scatter handles one bin at a time. It reads the occupancy bitmap one aligned
+group of 16 bins a cycle, from the bin after the last one found (bin 0 for a
+sector's first), with the bins below that start masked; it then spends
+fifteen cycles on steps 1 to 5, which share one multiplier, and sends the
+bin's beats, one a cycle while ``bev_ready`` is high. So a bin takes 16
+cycles before its first beat when the first group read holds it, as every bin
+of a full sector does, and one more for each group read before that. The
+first read finds nothing when the last bin found is not the last of its group
+and no later bin of that group is set, so the next bin then takes at least 17
+cycles although that group is not empty. A bin whose four cells all lie
+outside the grid takes the same cycles and sends no beat.
 
 When the sector is 1,023, the last beat carries ``bev_last``. If it has no
 beat, one zero beat with tag 0 and ``bev_last`` goes out.
